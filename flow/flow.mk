@@ -286,14 +286,18 @@ $(FLOW_BUILD)/groute.odb: $(STAMPS)/groute.sha256
 	$(call route_session,groute_timing_slow,flow/route_timing.tcl,ROUTE_DB=groute.odb ROUTE_CORNER=slow)
 	$(call route_session,groute_timing_fast,flow/route_timing.tcl,ROUTE_DB=groute.odb ROUTE_CORNER=fast)
 
-# Detailed routing, then timing on extracted parasitics
+# Detailed routing
 $(STAMPS)/droute.sha256: $(FLOW_BUILD)/groute.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/groute.odb flow/droute.tcl flow/route_timing.tcl $(ROUTE_SCRIPTS))
+	$(call content_stamp,$(FLOW_BUILD)/groute.odb flow/droute.tcl $(ROUTE_SCRIPTS))
 
 $(FLOW_BUILD)/routed.odb: $(STAMPS)/droute.sha256
 	$(call route_session,droute,flow/droute.tcl,)
-	$(call route_session,droute_timing_slow,flow/route_timing.tcl,ROUTE_DB=routed.odb ROUTE_CORNER=slow)
-	$(call route_session,droute_timing_fast,flow/route_timing.tcl,ROUTE_DB=routed.odb ROUTE_CORNER=fast)
+
+# Timing of the routed database on extracted parasitics, one corner a session. Each report
+# is a target of its own, so a failing timing session leaves the routed database in place.
+DROUTE_TIMING := $(foreach corner,slow fast,$(REPORTS)/droute_timing_$(corner).txt)
+$(DROUTE_TIMING): $(REPORTS)/droute_timing_%.txt: $(FLOW_BUILD)/routed.odb flow/route_timing.tcl $(ROUTE_SCRIPTS)
+	$(call route_session,droute_timing_$*,flow/route_timing.tcl,ROUTE_DB=routed.odb ROUTE_CORNER=$*)
 
 # Hold repair as an ECO on the routed database, then timing again
 $(STAMPS)/hold_eco.sha256: $(FLOW_BUILD)/routed.odb FORCE
@@ -301,7 +305,7 @@ $(STAMPS)/hold_eco.sha256: $(FLOW_BUILD)/routed.odb FORCE
 
 # The routed database is the final one. The ECO below does not complete on this design
 # (its incremental global route ends congested), so it is not part of the default flow.
-$(FLOW_BUILD)/final.odb: $(STAMPS)/hold_eco.sha256
+$(FLOW_BUILD)/final.odb: $(STAMPS)/hold_eco.sha256 $(DROUTE_TIMING)
 	cp $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/routed.def $(FLOW_BUILD)/final.def
 

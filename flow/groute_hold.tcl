@@ -20,11 +20,27 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# repair_design leaves a net under case analysis alone, and sign-off checks slew on the
+# scan enable nets in both modes. On run 7 a scan enable buffer driving 506 um of Metal3
+# to eight loads reached 1.011 ns against 1.0 ns, never seen by this repair. scan_en is
+# released for design repair and held low again for hold repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# clk_sample's register clock pins get 0.10 ns more hold uncertainty. On run 7 its scan
+# links between the ungated branch and the front end's gated branch met hold here with
+# 0.05 ns to spare and missed it by 0.030 ns at sign-off's fast corner. The SRAM clock
+# pins get theirs last, so they keep 0.30 ns.
+set sample_clock_pins [all_registers -clock clk_sample -clock_pins]
+set_clock_uncertainty -hold 0.15 $sample_clock_pins
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.30 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move, so the trees and their guides stay
 set before {}
@@ -50,6 +66,7 @@ if {[llength [trunks_off_layers]]} {
   error "groute_hold: trunk nets still have guides off Metal4 and Metal5"
 }
 
+unset_clock_uncertainty -hold $sample_clock_pins
 unset_clock_uncertainty -hold $sram_clock_pins
 estimate_parasitics -global_routing
 report_worst_slack -min

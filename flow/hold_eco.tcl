@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Parasitics from the timing session of the input database
 # Extraction in this session would drop the router's patches, which detailed routing
 # then reads as thousands of minimum-area faults.
-read_spef $build/[file rootname $stage_input].spef
+read_spef $build/[file rootname $stage_input]_$corner.spef
 
 # Cells as routed
 set before {}

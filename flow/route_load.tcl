@@ -12,6 +12,70 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 read_db $build/$stage_input
 source $::env(RC_SETTINGS)
 
+# Corner parasitics as the sign-off timing reads them
+# Sign-off reads the slow corner with maximum RC and the fast corner with minimum RC, each
+# about 11% from nominal (signoff help timing, "corners, parasitics"). Its SPEFs carry the
+# extracted capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and it
+# extracts with the kit's cut resistances. The flow read nominal capacitance at both
+# corners, and on run 7 it found one slew miss where sign-off found twelve. Estimates and
+# extractions here take the same corner scale.
+set ::corner_cap_scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+
+# Layer capacitance for the global-route estimate, in pF/um, before the corner scale
+# The platform's figures come from designs with little Metal5. On run 7 the extracted
+# SPEF read long Metal5 runs at about 0.138 fF/um against the platform's 0.086, and the
+# global routes had left SRAM inputs and a gate driving 192 um of Metal5 over their slew
+# limits. Metal5 takes the extracted figure.
+foreach {layer resistance capacitance} {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 1.38E-04
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $::corner_cap_scale}]
+}
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $::corner_cap_scale}]
+set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $::corner_cap_scale}]
+
+# Cut resistances as the technology LEF gives them
+# The platform's RC settings set every cut layer a tenth of the LEF's resistance (Via1
+# 2 ohm against 20) and write it into the database, which the extraction then reads.
+# Sign-off extracts with the LEF's figures, so the estimates and extractions here do too.
+foreach {name ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  set_layer_rc -via $name -resistance [expr {$ohms * 1e-3}]
+}
+
+# Extraction with the OpenRCX rules, the SPEF's capacitance unit scaled for the corner and
+# the SPEF read back as written
+proc extract_corner_spef {spef} {
+  set tech [ord::get_db_tech]
+  foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set found [[$tech findLayer $name] getResistance]
+    if {abs($found - $ohms) > 1e-6} {
+      error "extract_corner_spef: $name holds $found ohm, $ohms expected"
+    }
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef.nominal
+  set in [open $spef.nominal]
+  set out [open $spef w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+      set line "*C_UNIT $::corner_cap_scale PF"
+      incr scaled
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file delete $spef.nominal
+  if {$scaled != 1} {
+    error "extract_corner_spef: $scaled lines *C_UNIT 1 PF in $spef.nominal, one expected"
+  }
+  read_spef $spef
+}
+
 # The grade takes its derates from grade_role, and the port budgets follow the trees
 set ::grade_role $corner
 set ::clock_tree_built 1

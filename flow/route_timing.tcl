@@ -9,9 +9,7 @@ if {$stage eq "groute"} {
 } else {
   # Timing from the SPEF as written, which is how sign-off reads it. On one database the
   # session's own extraction read the SRAM inputs' hold 0.35 ns worse than its SPEF did.
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/[file rootname $stage_input].spef
-  read_spef $build/[file rootname $stage_input].spef
+  extract_corner_spef $build/[file rootname $stage_input]_$corner.spef
 }
 
 proc worst_slack {delay args} {

@@ -11,7 +11,6 @@ source flow/route_load.tcl
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/$::env(DESIGN_TOP)_$corner.spef
+extract_corner_spef $views/$::env(DESIGN_TOP)_$corner.spef
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) \
   $views/$::env(DESIGN_TOP)_$corner.lib
