@@ -303,13 +303,23 @@ $(DROUTE_TIMING): $(REPORTS)/droute_timing_%.txt: $(FLOW_BUILD)/routed.odb flow/
 $(STAMPS)/hold_eco.sha256: $(FLOW_BUILD)/routed.odb FORCE
 	$(call content_stamp,$(FLOW_BUILD)/routed.odb flow/hold_eco.tcl flow/route_timing.tcl $(ROUTE_SCRIPTS))
 
-# The routed database is the final one. The ECO below does not complete on this design
-# (its incremental global route ends congested), so it is not part of the default flow.
+# The routed database is the final one. The hold ECO below (hold-eco-final, at the fast
+# corner) is run by hand: on run 8 it met its target paths but rerouted clock trunk wires
+# beside the result port, and fast-corner hold went from -0.013 ns at one endpoint to
+# -0.045 ns at two (see flow/README.rst, Hold repair).
 $(FLOW_BUILD)/final.odb: $(STAMPS)/hold_eco.sha256 $(DROUTE_TIMING)
 	cp $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/routed.def $(FLOW_BUILD)/final.def
 
-# Hold repair on the routed database, by hand: make -f flow/flow.mk hold-eco-run
+# Hold repair at the fast corner on the routed database, by hand: make -f flow/flow.mk hold-eco-final
+.PHONY: hold-eco-final
+hold-eco-final:
+	$(call route_session,hold_eco_fast,flow/hold_eco.tcl,ECO_INPUT=routed.odb ECO_OUTPUT=final.odb ROUTE_CORNER=fast)
+	$(call route_session,final_timing_slow,flow/route_timing.tcl,ROUTE_DB=final.odb ROUTE_CORNER=slow)
+	$(call route_session,final_timing_fast,flow/route_timing.tcl,ROUTE_DB=final.odb ROUTE_CORNER=fast)
+
+# Hold repair on the routed database at the slow corner and then, where still needed, at
+# the fast one, by hand: make -f flow/flow.mk hold-eco-run
 .PHONY: hold-eco-run
 hold-eco-run:
 	$(call route_session,hold_eco_slow,flow/hold_eco.tcl,ECO_INPUT=routed.odb ECO_OUTPUT=hold_slow.odb ROUTE_CORNER=slow)

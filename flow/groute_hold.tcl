@@ -24,22 +24,57 @@ global_route -start_incremental
 # repair_design leaves a net under case analysis alone, and sign-off checks slew on the
 # scan enable nets in both modes. On run 7 a scan enable buffer driving 506 um of Metal3
 # to eight loads reached 1.011 ns against 1.0 ns, never seen by this repair. scan_en is
-# released for design repair and held low again for hold repair.
+# released for design repair and held low again for hold repair. Design repair keeps a
+# 30% slew margin: on the first start of run 8 a nand4_1 driving 200 um of Metal5 met its
+# slew here with 20%, and extraction read the net at 1.4 times the estimate (coupling to
+# the bus wires beside it, 0.039 of its 0.050 pF nominal), so its falling slew came out at
+# 1.08 ns against 1.0 ns.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+
+# The first flop of each scan chain, reached from its scan_in port through buffers
+proc scan_heads {} {
+  set heads {}
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_in\[*} [$bterm getName]]} {
+      lappend nets [get_nets [[$bterm getNet] getName]]
+    }
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin lib_pin_name] eq "SCD"} {
+        lappend heads $cell
+      } else {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set nets $next
+  }
+  if {[llength $heads] != 10} {
+    error "groute_hold: [llength $heads] scan chain heads found, ten expected"
+  }
+  return $heads
+}
 
 # clk_sample's register clock pins get 0.10 ns more hold uncertainty. On run 7 its scan
 # links between the ungated branch and the front end's gated branch met hold here with
 # 0.05 ns to spare and missed it by 0.030 ns at sign-off's fast corner. The SRAM clock
 # pins get theirs last, so they keep 0.30 ns.
-set sample_clock_pins [all_registers -clock clk_sample -clock_pins]
+# The scan chain heads get as much: on the first start of run 8 the paths from the
+# scan_in ports met hold here with 0.05 ns and missed it by up to 0.025 ns after routing
+# at the fast corner.
+set sample_clock_pins [concat [all_registers -clock clk_sample -clock_pins] \
+  [get_pins -of_objects [scan_heads] -filter "name == CLK"]]
 set_clock_uncertainty -hold 0.15 $sample_clock_pins
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.30 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move, so the trees and their guides stay
