@@ -84,10 +84,19 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); DRC clean on every deck
      - insertion 2.193 ns, skew 0.488 ns (extracted); 473 trunk segments off the rule; 12 pins over a slew limit (1 SRAM pin); IR drop 0.09%; LVS matched
+   * - 8
+     - 075d2bc (RTL), 3c5460a (flow)
+     - detailed route, whole sign-off to its verdict (SIGNOFF OPEN, slack the only open check)
+     - +0.150
+     - 0
+     - -0.0006
+     - 0
+     - 0 (router); DRC clean on every deck
+     - insertion 2.249 ns, skew 0.488 ns (extracted); 461 trunk segments off the rule; no pin over a slew limit; IR drop 0.09%; LVS matched
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
-The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 7. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 8. A later RTL change needs a reason from a report, a review or a failing test.
 
 ``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it.
 
@@ -100,3 +109,4 @@ Records:
 - :doc:`05_hold_at_global_route` (run 5)
 - :doc:`06_macro_spacing` (run 6)
 - :doc:`07_sram_edges` (run 7)
+- :doc:`08_corner_parasitics` (run 8)

@@ -2,9 +2,9 @@
 
 Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. The block, `acq_engine`, is one flat level of about 51,000 cells and eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
 
-![acq_engine after routing (run 7)](runs/routed.png)
+![acq_engine after routing (run 8)](runs/routed.png)
 
-The design is not signed off. The flow runs from RTL to a routed database, a GDS and the hand-off views, and the whole sign-off runs on it to its verdict. On run 7 setup, IR drop, LVS, the clock tree's insertion delay and skew, the strict antenna deck and every functional and logic check pass. Hold misses by 30 ps on four clk_sample scan links at the fast corner. Twelve pins exceed a slew limit, and 473 short clock trunk segments leave Metal4 and Metal5. DRC is clean on every deck. The run printed SIGNOFF FAIL only because the NW.b1 row still stood in `signoff/pending` with nothing under it. That row is now removed, which leaves slack and electrical open. Each miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The flow runs from RTL to a routed database, a GDS and the hand-off views, and the whole sign-off runs on it to its verdict. On run 8 setup, every slew, capacitance and fanout limit, IR drop, LVS, the clock tree's insertion delay and skew, the strict antenna deck and every functional and logic check pass. DRC is clean on every deck, the six extra decks included. Hold misses by 0.6 ps at one endpoint at the fast corner, a scan_in port's path to the first flop of its chain. The clock trunks leave Metal4 and Metal5 in 461 short segments. Both misses stand in `signoff/pending` with their figures and causes.
 
 ## RTL freeze
 
@@ -12,30 +12,30 @@ The RTL is frozen at commit 075d2bc, after the detector's exclusion rules were c
 
 ## Targets and results
 
-The figures come from the RTL of commit 075d2bc, frozen, and from run 7, whose flow scripts are those of commit bb13041 ([runs/runs.rst](runs/runs.rst), [runs/07_sram_edges.rst](runs/07_sram_edges.rst)). Timing, IR drop, DRC and LVS are the sign-off command's, run on run 7's database, and `runs/signoff.csv` holds the figures that run recorded.
+The figures come from the RTL of commit 075d2bc, frozen, and from run 8, whose flow scripts are those of commit 3c5460a ([runs/runs.rst](runs/runs.rst), [runs/08_corner_parasitics.rst](runs/08_corner_parasitics.rst)). Timing, IR drop, DRC and LVS are the sign-off command's, run on run 8's database, and `runs/signoff.csv` holds the figures that run recorded.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | block throughput (bench_block_cycles) | at most 21,500 cycles | 20,524 | met (bench) |
 | full-period search | under 70 ms | 336 blocks x 20,524 cycles = 69.0 ms, computed | met by calculation |
-| cells | about 30,000 planned; sign-off size 60,000 | 37,073 logic cells and 8,994 ABC buffers at synthesis, 6,243 flops, 26 clock gates; 51,070 placed cells in the final database, fill aside | over the plan, see the specification |
-| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1), 51.96% at the floorplan, 54.13% in the final database | met |
-| setup, every mode and corner | no negative slack | +0.190 ns at the slow corner (func, clk_core) | met |
-| hold, every mode and corner | no negative slack | +0.084 ns slow, +0.048 ns typical, -0.030 ns fast at 4 endpoints | missed, in signoff/pending |
-| slew, capacitance, fanout | the Liberty and SDC limits | 12 pins over at the slow corner: one SRAM write data pin at 0.663 ns against 0.595 ns, eleven others up to 1.076 ns against 1.0 ns | missed, in signoff/pending |
-| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.193 ns, 0.488 ns (`flow/clock_report.tcl`, extracted, slow corner with the grade, trunk derate spread removed) | met (own check) |
+| cells | about 30,000 planned; sign-off size 60,000 | 37,073 logic cells and 8,994 ABC buffers at synthesis, 6,243 flops, 26 clock gates; 51,158 placed cells and 8 macros in the final database, fill aside | over the plan, see the specification |
+| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1), 51.96% at the floorplan, 54.16% in the final database | met |
+| setup, every mode and corner | no negative slack | +0.150 ns at the slow corner (func, clk_core) | met |
+| hold, every mode and corner | no negative slack | +0.103 ns slow, +0.107 ns typical, -0.0006 ns fast at 1 endpoint | missed, in signoff/pending |
+| slew, capacitance, fanout | the Liberty and SDC limits | none over, every mode and corner | met |
+| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.249 ns, 0.488 ns (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed) | met (own check) |
 | static IR drop | at most 3% per rail | 0.08% on VDD, 0.09% on VSS, with sources only at the 456 assumed TopMetal2 crossings of each rail | met |
 | power | recorded | 5.86 mW (internal 4.37, switching 1.47, leakage 0.016 mW) at the typical corner, averaged over the bench's workload run, capture included | recorded |
-| trunk segments off Metal4/Metal5 or below double width | zero | 473 (257 on Metal2, 216 on Metal3) | missed, in signoff/pending |
+| trunk segments off Metal4/Metal5 or below double width | zero | 461 (254 on Metal2, 207 on Metal3) | missed, in signoff/pending |
 | DRC | clean | clean on every deck, the six extra decks included | met |
 | LVS | clean | matched, with the SRAMs as the kit's black boxes | met |
-| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) passed, with 10 markers on two nets at ratios up to 211.8 tolerated against 200 (up to 220 may stand) | met |
+| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) passed with no marker | met |
 | router violations, overflow | zero | 0, 0 | met |
 | scan | ten chains, shift through each | 10 chains (eight of 745 or 746 flops on clk_core, 177 on clk_sample, 100 on clk_ahb); the shift passed through all ten on the final netlist | met (own check) |
 | line and branch coverage | 90% each | 98.7%, 98.0% | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
 
-Runs 6 and 7 each ran the whole sign-off, DRC's extra decks included, to its verdict line. Run 6 ended SIGNOFF OPEN with drc, slack and electrical open ([runs/06_macro_spacing.rst](runs/06_macro_spacing.rst)). Run 7 printed SIGNOFF FAIL, because its drc item failed on the NW.b1 row of `signoff/pending`, under which nothing failed any more. Every DRC deck was clean. The row is removed, the 100-minute run was not repeated, and slack and electrical are open. The next steps are the fast-corner hold margin on scan links between clock branches, a better estimate of long Metal5 runs on the global routes for slew, and pin access for the clock trunks.
+Runs 6, 7 and 8 each ran the whole sign-off, DRC's extra decks included, to its verdict line ([runs/runs.rst](runs/runs.rst)). Run 8 brought the flow's parasitics to sign-off's: capacitance scaled per corner as sign-off scales it, the technology LEF's via resistances, and Metal5 at its extracted capacitance. Its own timing after routing now agrees with sign-off's to 0.001 ns in setup and within 0.03 ns in hold, on the safe side, and the slew misses are gone. Run 8 ended SIGNOFF OPEN with slack the only open check ([runs/08_corner_parasitics.rst](runs/08_corner_parasitics.rst)). The next steps are a hold ECO on the routed database that leaves the clock trunks in place, and pin access for the clock trunks.
 
 ## Checks
 
@@ -43,9 +43,9 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
     make -j3 ci
 
-It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit bb13041, the flow of run 7, in 8 minutes 42 seconds.
+It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 09c6ad0, the flow of run 8, in 10 minutes 16 seconds.
 
-`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` and the project's own checks, and fails if either fails. It takes about three and a half hours: the flow about 75 minutes on 8 threads, half of it detailed routing, and sign-off about 110 minutes, most of it in DRC's extra decks 0 and 4. The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests, and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there.
+`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` and the project's own checks, and fails if either fails. It takes about three hours: the flow about 55 minutes on 8 threads (run 8), more than half of it detailed routing, and sign-off about 90 minutes (run 8), most of it in DRC's extra decks 0 and 4. The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests, and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs the design off. The misses it reports stand in `signoff/pending` with their figures, next to the misses of the own checks.
 
