@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/acq_engine.toml
 
-.PHONY: all ci model cases-check unit xcheck function early logic signoff own-checks
+.PHONY: all ci model cases-check unit xcheck function early logic signoff release own-checks
 
 all: place
 
@@ -54,13 +54,21 @@ own-checks: model cases-check unit xcheck
 	  power-sources route-summary strict-antenna strict-antenna-case
 
 # From a clean checkout to GDS and the hand-off views, then the whole sign-off and the own checks.
-# Both always run, and the target fails when either does.
+# The own checks run beside the sign-off (they take two or three cores, the sign-off the rest);
+# both always run, and the target fails when either does.
+SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) -f flow/flow.mk views
 	@mkdir -p build
-	@$(MAKE) -k own-checks; echo $$? > build/own_checks.status
-	@signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; echo $$? > build/signoff.status
-	@echo "own checks exit $$(cat build/own_checks.status), signoff exit $$(cat build/signoff.status)"
+	@{ $(MAKE) -k own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; echo $$? > build/signoff.status; wait
+	@tail -n 30 build/own_checks.log
+	@echo "own checks exit $$(cat build/own_checks.status) (log build/own_checks.log), signoff exit $$(cat build/signoff.status)"
 	@[ "$$(cat build/own_checks.status)" = 0 ] && [ "$$(cat build/signoff.status)" = 0 ]
+
+# The release bars on the built layout: nothing may be open
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+
 include flow/handoff.mk
 include flow/unit_map.mk

@@ -9,6 +9,9 @@ import odb
 import openroad
 from openroad import Design, Tech
 
+sys.path.insert(0, "flow")
+from openroad_tcl import strict_tcl  # noqa: E402
+
 build = os.environ["FLOW_BUILD"]
 top = os.environ["DESIGN_TOP"]
 openroad.set_thread_count(8)
@@ -20,6 +23,7 @@ for lef in [os.environ["TECH_LEF"], os.environ["CELL_LEF"], *os.environ["SRAM_LE
 for lib in os.environ["SLOW_LIBS"].split():
     tech.readLiberty(lib)
 design = Design(tech)
+tcl = strict_tcl(design)
 design.readVerilog(f"{build}/synth.v")
 design.link(top)
 block = design.getBlock()
@@ -36,12 +40,12 @@ def to_dbu(value):
 
 # ABC's buffers go, so that repair_design buffers from placement instead
 buffers = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_buf_")]
-design.evalTclString("remove_buffers " + " ".join("{%s}" % name for name in buffers))
+tcl("remove_buffers " + " ".join("{%s}" % name for name in buffers))
 
 # One tie cell for each constant input, so that the area below counts them. Synthesis
 # shares one, and every flop without a reset ties its RESET_B high.
-design.evalTclString("repair_tie_fanout sg13g2_tielo/L_LO")
-design.evalTclString("repair_tie_fanout sg13g2_tiehi/L_HI")
+tcl("repair_tie_fanout sg13g2_tielo/L_LO")
+tcl("repair_tie_fanout sg13g2_tiehi/L_HI")
 
 # Area, with each flop at the size of its scan twin
 flop_pattern = re.compile(r"^sg13g2_(dfrbp|dfrbpq)_(\d)$")
@@ -143,7 +147,7 @@ band_density = scan_area / (band_height * core_width)
 if band_density > 0.6:
     sys.exit(f"floorplan: the cells would fill {100 * band_density:.0f}% of the logic band")
 
-design.evalTclString(
+tcl(
     f"initialize_floorplan -site CoreSite -die_area {{0 0 {die_width} {die_height}}} "
     f"-core_area {{{margin_x} {margin_y} {margin_x + core_width} {margin_y + core_height}}}"
 )
@@ -151,9 +155,9 @@ design.evalTclString(
 # Tracks
 # The platform's own tracks miss the cells' grid, so Metal1 to Metal5 share one grid.
 for layer in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]:
-    design.evalTclString(f"make_tracks {layer} -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42")
-design.evalTclString("make_tracks TopMetal1")
-design.evalTclString("make_tracks TopMetal2")
+    tcl(f"make_tracks {layer} -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42")
+tcl("make_tracks TopMetal1")
+tcl("make_tracks TopMetal2")
 
 # Macro rows
 # South row SB0 SB1 SB2, channel, BANK0, mirrored so that the pins face north.
@@ -191,7 +195,7 @@ for inst in macros.values():
     odb.dbBox_create(inst, to_dbu(well_halo), to_dbu(pin_halo), to_dbu(well_halo), to_dbu(pin_halo))
 
 # Rows under macros and halos
-design.evalTclString(f"cut_rows -halo_width_x {well_halo} -halo_width_y {pin_halo}")
+tcl(f"cut_rows -halo_width_x {well_halo} -halo_width_y {pin_halo}")
 
 # Placement blockage
 # The south channel is a deep pocket far from every pin, so no logic goes there.

@@ -6,11 +6,15 @@ import sys
 import openroad
 from openroad import Design, Tech
 
+sys.path.insert(0, "flow")
+from openroad_tcl import strict_tcl  # noqa: E402
+
 build = os.environ["FLOW_BUILD"]
 openroad.set_thread_count(8)
 
 tech = Tech()
 design = Design(tech)
+tcl = strict_tcl(design)
 design.readDb(f"{build}/floorplan.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
@@ -37,7 +41,7 @@ def place(names, layer, edge, start, step):
             x, y, size = microns(die.xMax()), along, "1.0 0.2"
         else:
             x, y, size = along, microns(die.yMax()), "0.2 1.0"
-        design.evalTclString(
+        tcl(
             f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
             f"-pin_size {{{size}}} -force_to_die_boundary -placed_status"
         )

@@ -8,13 +8,17 @@ import odb
 import openroad
 from openroad import Design, Tech
 
+sys.path.insert(0, "flow")
+from openroad_tcl import strict_tcl  # noqa: E402
+
 build = os.environ["FLOW_BUILD"]
 reports = f"{build}/reports"
 openroad.set_thread_count(8)
 
 tech = Tech()
 design = Design(tech)
-design.evalTclString("set stage_input place.odb; source flow/load.tcl")
+tcl = strict_tcl(design)
+tcl("set stage_input place.odb; source flow/load.tcl")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
@@ -189,13 +193,13 @@ for index, chain in sorted(chains.items()):
         sys.exit(f"scan_stitch: chain {index} ends on a synchroniser's first stage")
 
 # Supplies, long scan wires and legalisation
-design.evalTclString("global_connect")
-design.evalTclString("set ::grade_role slow; read_sdc constraints/func.sdc")
-design.evalTclString("estimate_parasitics -placement")
-design.evalTclString("repair_design -slew_margin 10 -cap_margin 10")
-design.evalTclString("detailed_placement")
-design.evalTclString("optimize_mirroring")
-design.evalTclString("check_placement -verbose")
-design.evalTclString("global_connect")
+tcl("global_connect")
+tcl("set ::grade_role slow; read_sdc constraints/func.sdc")
+tcl("estimate_parasitics -placement")
+tcl("repair_design -slew_margin 10 -cap_margin 10")
+tcl("detailed_placement")
+tcl("optimize_mirroring")
+tcl("check_placement -verbose")
+tcl("global_connect")
 
 design.writeDb(f"{build}/scan_stitch.odb")
