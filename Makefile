@@ -17,10 +17,11 @@ model:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# unit tests and the four-state reset check
+# unit tests, the reset release orders and the four-state reset check
 unit:
 	OUT=build/unit/front_end tests/unit/front_end/run.sh
 	OUT=build/unit/search tests/unit/search/run.sh
+	OUT=build/unit/reset_order tests/unit/reset_order/run.sh
 
 xcheck:
 	tests/xcheck/run.sh
