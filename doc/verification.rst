@@ -97,6 +97,20 @@ The peak list takes one offer a cycle and is checked after each. Three random st
 
 Two captures of 20 segments at 48 lanes check the merge of the unit lists. In search48-merge-wrap a strong signal in Doppler bin 19 at phase 2024 lies between two weaker ones in bin 0 at phases 2022 and 2026, so its unit 1 peak must replace both unit 0 peaks in the merge. A fourth signal lies 950 Hz above the center. search48-merge-several does the same across bins 10 and 9. Their generator fails if the unit lists no longer meet as intended. On the RTL from before the new rule, the directed peak list, the three random streams, both merge captures and search61 fail, and all pass on the present RTL.
 
+Reset release orders
+--------------------
+
+``tests/unit/reset_order/run.sh`` checks the rule of :doc:`integration` (Resets) that the three resets may be released in any order. From power-up it releases ``rst_core_n``, ``rst_sample_n`` and ``rst_ahb_n`` in each of the six orders, with five sets of gaps between them (the same instant, within one cycle, one to three cycles, about the 15-cycle ERROR window, and over 100 cycles) and with the clock phases moved from one sequence to the next. AHB traffic starts as soon as ``rst_ahb_n`` rises. A register model checks every transfer. A transfer whose address phase falls while ``rst_core_n`` is low, or within 15 clk_core cycles of its release, must get ERROR, and no ERROR may follow an OKAY. An OKAY read must return the model's value, an OKAY write must read back, and a write that got ERROR must have had no effect. Each sequence then checks the reset values, writes and reads back every read/write register and a code memory word, and runs one START of one segment to DONE with CAPTURE_VALID set, so the start and done handshakes with the front end are crossed too. Every sequence then asserts all three resets again after the bus has been used and releases them at other phases.
+
+Six more runs reset one domain again while the others run: the core during a write burst, as short pulses at eight points of a write and during a capture; the sample domain in mid-capture and during a START and a SEARCH; and the AHB domain across 16 transfers, after which the transfer in the first cycle must get OKAY at once (DR-6). The earliest OKAY seen had its address phase 17.5 clk_core cycles after ``rst_core_n`` rose.
+
+The script also builds a copy of the RTL in which the bridge takes a request before ``core_in_reset`` clears, and requires every run that resets the core after bus traffic to fail by a check (not a time-out or a crash). On commit 959bd2f, with the RTL of the release, all 37 runs passed in 63 s and the planted fault failed 32 of the 36 sequences (the four that never reset the core after traffic cannot see it). Metastability is not modelled, and test mode, result words, pipelined transfers and wait states from another slave are left to the top-level bench.
+
+Results of the release run (run 11)
+-----------------------------------
+
+Run 11 is release 1.0. It was built from a clean checkout of commit f907563 with ``make signoff`` (:doc:`../runs/11_release`). Its routed and final databases came out byte-identical to run 10's, so every layout figure below under run 10 is also run 11's. The whole sign-off command ran on run 11's final database with the own checks beside it and ended SIGNOFF PASS, with 29 checks passed and lock, frozen, rebuilt, levels and faults not applicable (the lock because the checkout had no lock folder beside it). ``signoff run signoff/acq_engine.toml --release`` ran on the same build, compared the lock, and ended SIGNOFF PASS with all 30 checks passed and frozen, rebuilt, levels and faults not applicable. Its DRC left out the kit's extra rules, as a release of over 10,000 cells does, and the whole sign-off ran them. Every own check passed in ``make signoff`` and rejected its planted input. The figures of the release run equal run 10's: setup +0.160 ns, hold +0.197, +0.144 and +0.054 ns at the slow, typical and fast corners, IR drop 0.08% on VDD and 0.09% on VSS, 5.87 mW, coverage 98.7% of lines and 98.0% of branches, and 29 of 30 mutants (the survivor is mutant 3 again).
+
 Results of run 10
 -----------------
 
@@ -349,6 +363,7 @@ What is not checked
 - Only LANES = 61, and only the first three blocks of a 20-segment search. The 336-block full-period search and its 69.0 ms are not simulated.
 - The exact BLOCK_CYCLES value is checked in the workload only. The other runs check the lower bound.
 - ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` keep fixed values, and ``ahb_hready`` low comes only from the one other slave.
+- A transfer that the core carried out just before ``rst_core_n`` fell can still get OKAY, because its acknowledge reaches the AHB side after the reset has begun, and the reset then clears what it wrote. :doc:`interface` (Resets) does not say which response such a transfer gets. The reset order test allows OKAY there, and the bench cuts a write only at the start of its data phase.
 - Which cause is reported when two apply at once (for example an out-of-range setting without a capture) is not fixed by :doc:`interface` and not tried.
 - The bounds on ``irq`` (8 clk_ahb cycles to rise, 6 to fall after the write that clears it, 4 after ``rst_core_n``) are the bench's own reading of "about three cycles".
 - The resets at the end of a capture are timed from the case's last sample. With the present front end both make it see the start level fall in the two clk_sample cycles in which it writes its last word, and one of them still would if its pipeline grew or shrank by one cycle.

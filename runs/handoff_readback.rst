@@ -74,3 +74,8 @@ Both read-back checks ran again on run 10's final database (flow commit 3c38ff8)
      - +4.6 ps at ahb_hsel
 
 ``make handoff`` took about 7 minutes on two threads, with sign-off running beside it.
+
+Run 11 (release)
+----------------
+
+On the release run (flow commit f907563, from a clean checkout, :doc:`11_release`) the final database came out byte-identical to run 10's, and both read-back checks gave run 10's figures again: the outline and all 180 pins agree to 0.000 um, the model is within +12.6 ps (setup, ``res_data[5]``) and +16.8 ps (hold, ``ahb_hready``) of the flat netlist at the slow corner and within +5.2 ps and +4.6 ps at the fast corner, and the moved pin and the edited arc were both rejected. The trunk report in the set lists 0 segments off the rule. ``make handoff`` took 8.5 minutes on two threads beside sign-off, and the read-back about one and a half minutes.

@@ -111,10 +111,19 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing and LVS clean; DRC clean on every deck
      - insertion 2.240 ns, skew 0.485 ns; 0 trunk segments off the rule; IR drop 0.09%; the one failing item a stale pending row
+   * - 11
+     - 075d2bc (RTL), f907563 (flow)
+     - release: clean checkout, ``make signoff`` (SIGNOFF PASS, own checks passed), ``make handoff`` and its read-back, ``signoff run --release`` (SIGNOFF PASS)
+     - +0.160
+     - 0
+     - +0.054
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean
+     - byte-identical to run 10's databases; the same figures
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
-The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 10. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 11. A later RTL change needs a reason from a report, a review or a failing test.
 
 ``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it.
 
@@ -129,4 +138,5 @@ Records:
 - :doc:`07_sram_edges` (run 7)
 - :doc:`08_corner_parasitics` (run 8)
 - :doc:`09_trunks_first` (runs 9 and 10)
-- :doc:`handoff_readback` (hand-off read-back on run 8)
+- :doc:`11_release` (run 11, release 1.0)
+- :doc:`handoff_readback` (hand-off read-back on runs 8, 10 and 11)

@@ -2,9 +2,9 @@
 
 Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. The block, `acq_engine`, is one flat level of about 51,000 cells and eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
 
-![acq_engine after routing (run 10)](runs/routed.png)
+![acq_engine after routing (run 10, the same layout as the release run 11)](runs/routed.png)
 
-The design is not signed off. The flow runs from RTL to a routed database, a hold ECO, a GDS and the hand-off views, and the whole sign-off runs on it to its verdict. Run 10 (flow commit 3c38ff8) is the latest. Its clock trunks lie on Metal4 and Metal5 only, every one of them, because they are routed alone before the other nets and held in place while the rest is routed. A hold ECO on the routed database then meets hold at every corner without touching a clock net. The whole sign-off ran on run 10's final database and ended SIGNOFF FAIL, with routing the only failed check. Setup (+0.160 ns), hold (+0.054 ns at the fast corner), every slew, capacitance and fanout limit, IR drop, LVS, DRC on every deck (the six extra decks included) and every functional and logic check passed, as did every own check. The one failing item was a row of `signoff/pending` for the routing faults of run 9, which run 10 had cleared, and a row with nothing failing under it fails the check. Removed, the routing check alone passed on the same database. One whole sign-off that ends SIGNOFF PASS, from a clean checkout, has not been run, and release 1.0 has not been made.
+Release 1.0 is signed off. Run 11 built the block from a clean checkout of commit f907563 with `make signoff`, which runs the flow from RTL to the routed database, a hold ECO and the GDS, then the whole sign-off and the project's own checks. The whole sign-off ended SIGNOFF PASS, every own check passed, and `signoff run signoff/acq_engine.toml --release` ended SIGNOFF PASS with nothing open ([runs/11_release.rst](runs/11_release.rst)). The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and a hold ECO on the routed database meets hold at every corner without touching a clock net. Run 11's databases are byte-identical to those of run 10, so the two runs' figures are the same.
 
 ## RTL freeze
 
@@ -12,7 +12,7 @@ The RTL is frozen at commit 075d2bc, after the detector's exclusion rules were c
 
 ## Targets and results
 
-The figures come from the RTL of commit 075d2bc, frozen, and from run 10, whose flow scripts are those of commit 3c38ff8 ([runs/runs.rst](runs/runs.rst), [runs/09_trunks_first.rst](runs/09_trunks_first.rst)). Run 10 kept run 8's placement, clock trees and global routes and redid detailed routing and the hold ECO. Timing, IR drop, power, DRC and LVS are the sign-off command's, run on run 10's database, and `runs/signoff.csv` holds the figures that run recorded.
+The figures come from the RTL of commit 075d2bc, frozen, and from run 11, the release run, whose flow scripts are those of commit f907563 ([runs/11_release.rst](runs/11_release.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's, on run 11's final database. Run 11 rebuilt run 10's databases byte for byte, and its release run compared its figures with `runs/signoff.csv`, which run 10 recorded, and found them all within bounds.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -24,19 +24,19 @@ The figures come from the RTL of commit 075d2bc, frozen, and from run 10, whose 
 | setup, every mode and corner | no negative slack | +0.160 ns at the slow corner (func and shift, clk_core) | met |
 | hold, every mode and corner | no negative slack | +0.197 ns slow, +0.144 ns typical, +0.054 ns fast | met |
 | slew, capacitance, fanout | the Liberty and SDC limits | none over, every mode and corner | met |
-| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.240 ns, 0.485 ns (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's `clock_skew_ns`, which counts differently (doc/specification.rst, Core clock insertion delay and skew), 0.639 ns on run 10 (clk_sample, run 8: 0.655 ns) | met (own check) |
+| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.240 ns, 0.485 ns (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's `clock_skew_ns`, which counts differently (doc/specification.rst, Core clock insertion delay and skew), 0.639 ns (clk_sample) | met (own check) |
 | static IR drop | at most 3% per rail | 0.08% on VDD and 0.09% on VSS, with sources only at the 456 assumed TopMetal2 crossings of each rail | met |
 | power | recorded | 5.87 mW at the typical corner, averaged over the bench's workload run, capture included | recorded |
 | trunk segments off Metal4/Metal5 or below double width | zero | 0 (pin jog 0, antenna 0, other 0), every one of the 457 trunk nets with the trunk rule | met (own check) |
-| DRC | clean | clean on every deck, the six extra decks included (6,183 s) | met |
+| DRC | clean | clean on every deck, the six extra decks included (whole sign-off); the release run leaves the extra decks out, as it does for over 10,000 cells | met |
 | LVS | clean | matched, with the SRAMs as the kit's black boxes | met |
 | antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) passed with no marker | met |
-| router violations, overflow | zero | 0, 0 in the router; sign-off's routing check passed on its items (its only failure in the whole run was a stale pending row, see below) | met |
+| router violations, overflow | zero | 0, 0 in the router; sign-off's routing check passed | met |
 | scan | ten chains, shift through each | 10 chains (eight of 745 or 746 flops on clk_core, 177 on clk_sample, 100 on clk_ahb); the shift passed through all ten on the final netlist | met (own check) |
 | line and branch coverage | 90% each | 98.7%, 98.0% | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
 
-Runs 6 to 8 each ran the whole sign-off, DRC's extra decks included, to its verdict line, and run 8 ended SIGNOFF OPEN with one hold miss of 0.6 ps and 461 trunk segments off Metal4 and Metal5 ([runs/runs.rst](runs/runs.rst)). Runs 9 and 10 changed detailed routing and added the hold ECO as a stage ([runs/09_trunks_first.rst](runs/09_trunks_first.rst)). The trunks are routed alone with Metal4 as the lowest routing layer, so that each reaches its pins by a via stack, and are held as obstructions while the other nets are routed. Run 9 left the trunks' minimum-area patches out of those obstructions, and sign-off found shorts there; run 10 holds them too. The hold ECO repairs hold from extracted parasitics at the slow and then the fast corner and reroutes only the nets it touches, with every other net held. The next steps are one `make signoff` and one `make handoff` from a clean checkout, and the release run.
+Runs 6 to 8 each ran the whole sign-off to its verdict line, and run 8 ended SIGNOFF OPEN with one hold miss of 0.6 ps and 461 trunk segments off Metal4 and Metal5 ([runs/runs.rst](runs/runs.rst)). Runs 9 and 10 changed detailed routing and added the hold ECO as a stage ([runs/09_trunks_first.rst](runs/09_trunks_first.rst)). The trunks are routed alone with Metal4 as the lowest routing layer, so that each reaches its pins by a via stack, and are held as obstructions while the other nets are routed. The hold ECO repairs hold from extracted parasitics at the slow and then the fast corner and reroutes only the nets it touches, with every other net held. Run 10's sign-off failed only on a stale row of `signoff/pending`, which was then removed. Run 11 is the release run from a clean checkout.
 
 ## Checks
 
@@ -44,21 +44,23 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
     make -j3 ci
 
-It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 3c38ff8, the flow of run 10, in 12 minutes 31 seconds.
+It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 959bd2f, the flow of the release with the reset release order test added, in 12 minutes 2 seconds.
 
-`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` and the project's own checks, and fails if either fails. It takes about three hours: the flow about an hour on 8 threads, more than half of it the two detailed routing sessions (about 38 minutes on run 10) and the hold ECO (about 7 minutes), and sign-off about 90 minutes (run 8), most of it in DRC's extra decks 0 and 4. The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests, and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there.
+`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` and the project's own checks, and fails if either fails. On run 11 it took 3 hours 12 minutes: the flow 84 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (7 minutes), then sign-off at `-j 12` with the own checks beside it, 108 minutes, most of it in DRC's extra decks (6,571 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests (the reset release orders among them), and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs the design off. The misses it reports stand in `signoff/pending` with their figures, next to the misses of the own checks.
 
-Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end and the search datapath, about 3 minutes), `make runs-image` (the pictures in `runs/`).
+Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end, the search datapath and the reset release orders, about 4 minutes), `make release` (`signoff run --release` on the built layout, 30 minutes on run 11), `make runs-image` (the pictures in `runs/`).
 
 ## Hand-off
 
-`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the final database, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. It took about 5.5 minutes on two threads on run 8. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
+`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the final database, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. It took 8.5 minutes on two threads on run 11, beside sign-off. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
 
 ## Release
 
-Release 1.0 has not been made. It needs one `make signoff` and one `make handoff` from a clean checkout, whose figures must equal this page's, and `signoff run signoff/acq_engine.toml --release`. None of the three has been run, and the design is not signed off.
+Release 1.0 is commit f907563, signed off on run 11 ([runs/11_release.rst](runs/11_release.rst)). From a clean checkout of that commit, `make signoff` built the layout and ran the whole sign-off, which ended SIGNOFF PASS, and the own checks, which all passed. `make handoff` and `make handoff-readback` then built the hand-off set, whose manifest names f907563 for each file, and read it back within 16.8 ps of the flat netlist. `signoff run signoff/acq_engine.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. Every figure in the table above is run 11's.
+
+Nothing is open against the limits. Some weaknesses stay, each listed where it arises. Two scan chains start and six end away from the flops nearest their pins ([flow/README.rst](flow/README.rst), Open points of routing). The surviving mutant lies in a gap of the testbench, which does not observe clock gating ([doc/verification.rst](doc/verification.rst), What is not checked). The hand-off views have not been read by a chip-level netlist ([runs/handoff_readback.rst](runs/handoff_readback.rst)). The reset release order test came after the release commit and ran on commit 959bd2f, whose RTL is the release's.
 
 ## Tools
 
