@@ -22,6 +22,7 @@ unit:
 	OUT=build/unit/front_end tests/unit/front_end/run.sh
 	OUT=build/unit/search tests/unit/search/run.sh
 	OUT=build/unit/reset_order tests/unit/reset_order/run.sh
+	OUT=build/unit/clock_gating tests/unit/clock_gating/run.sh
 
 xcheck:
 	tests/xcheck/run.sh

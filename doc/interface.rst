@@ -290,7 +290,7 @@ Each domain can be reset alone. ``rst_core_n`` and ``rst_sample_n`` are asserted
    * - reset
      - outcome
    * - rst_core_n
-     - Ends the pass, clears every register to its reset value and CAPTURE_VALID, drops ``res_valid`` at once (a word being offered is lost), and ignores ``res_ready``. The front end sees the start level fall and stops its capture. While the core domain is in reset, and after it until the core has seen the AHB request low, every AHB transfer gets an ERROR response. The code memory's contents are undefined afterwards, because the registers on its address and control pins clear asynchronously and can change inside the macro's setup or hold window. Software must load all 320 words again before the next pass.
+     - Ends the pass, clears every register to its reset value and CAPTURE_VALID, drops ``res_valid`` at once (a word being offered is lost), and ignores ``res_ready``. The front end sees the start level fall and stops its capture. While the core domain is in reset, and after it until the core has seen the AHB request low, every AHB transfer gets an ERROR response. A transfer that the core served just before the reset began ends with OKAY if its acknowledge had already entered the AHB side's synchroniser, and with ERROR otherwise. Either way the reset then clears what it wrote, as it clears every other register, and an OKAY read returns the value that the core read. The code memory's contents are undefined afterwards, because the registers on its address and control pins clear asynchronously and can change inside the macro's setup or hold window. Software must load all 320 words again before the next pass.
    * - rst_sample_n
      - Ends a capture in progress. The core ends the pass with ERROR cause 4. Until the front end has seen the start level low after its reset, it ignores the start level, so a start raised before the reset never begins a capture late. A search that does not need the front end (SEARCH, or START after the capture is done) runs on.
    * - rst_ahb_n

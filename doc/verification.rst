@@ -106,6 +106,13 @@ Six more runs reset one domain again while the others run: the core during a wri
 
 The script also builds a copy of the RTL in which the bridge takes a request before ``core_in_reset`` clears, and requires every run that resets the core after bus traffic to fail by a check (not a time-out or a crash). On commit 959bd2f, with the RTL of the release, all 37 runs passed in 63 s and the planted fault failed 32 of the 36 sequences (the four that never reset the core after traffic cannot see it). Metastability is not modelled, and test mode, result words, pipelined transfers and wait states from another slave are left to the top-level bench.
 
+Clock gating
+------------
+
+``tests/unit/clock_gating/run.sh`` checks in Icarus, four-state, that the clock gates of the search datapath are closed whenever no search runs, as :doc:`specification` (Clocks, resets and crossings) asks. Unlike the top-level bench it looks inside the design. Seventeen gates are checked: the lane accumulate, hold and replica gates, the bin reader's control gate and its five pin gates, the control and data gates of both combiners and of the detector, the search sequencer's gate and the code generator's gate. On every falling edge of ``clk_core`` at which ``u_search.busy`` has been low for more than two cycles, each of their enables must be exactly 0, so an enable left unknown by a missing reset fails as well as one left high. The gates of the register file, the bridge, the result port and the code memory's port open on bus traffic or result words while idle, and are only counted.
+
+Six runs power up in the six release orders of the three resets, with the resets asserted from time zero, and stay idle and then serve bus traffic. One run loads the code memory and runs two searches, and requires the accumulate gate to open on each of the 1,023 bins and every checked gate to open at least once. Three runs pull ``rst_core_n`` low in mid-search while the accumulate or hold gate is open, for 47.3 ns, 1 us and 3.1 ns, and require every gate to be closed four cycles after the release. The script also builds a copy of the RTL in which the bin reader's ``accumulate`` register has no reset, which is the change of the surviving mutant 3 (see Mutants), and requires the power-up run and the three mid-search reset runs to fail by a check. With the RTL of commit 7103836 (unchanged since 075d2bc) all ten runs passed and the four planted-fault runs failed as required, in 59 s on 4 cores. The pin gates of buffers 1 to 4 are only seen closed, since a one-segment capture never reaches those buffers, and ABORT, a reset during the capture and ``scan_en`` are not exercised here.
+
 Results of the release run (run 11)
 -----------------------------------
 
@@ -254,7 +261,7 @@ Sign-off draws 30 mutants from the whole RTL and 20 from its control logic, and 
 
 The survivor (mutant 3) takes away the reset of the bin reader's ``accumulate`` register (``rtl/acq_bin_reader.sv``, line 73). That register only enables the clock gate of the lane accumulators. It sits on the bin reader's own gated clock, which runs only while a search is busy, so after ``rst_core_n`` the mutant keeps whatever value it had: high if the reset came in mid-search, and random after power-up. The lane accumulators then go on clocking while no search runs. They have no reset in either version, and nothing reads them while idle, because the hold registers load them only on a segment end, which is reset. Every search starts with one INIT cycle, in which the bin reader sets ``accumulate`` and ``restart`` together, so the accumulators are cleared on the next edge, long before the first bin arrives after the setup cycles and the replica preload. From the first busy cycle on, the mutant and the RTL hold the same state except for the accumulators, and those are overwritten. No port, no register read over AHB and no result word can differ, so the mutant is equivalent at the ports.
 
-It is not equivalent to the specification, though. Clocks, resets and crossings in :doc:`specification` says that the lanes stop when no search runs, and with this mutant they keep running after power-up or after a core reset in mid-search. The bench checks the ports only and never looks at a clock gate, and the power figure comes from the workload run, which has no such reset. This is a gap in the testbench, not in the RTL, and it is listed under What is not checked.
+It is not equivalent to the specification, though. Clocks, resets and crossings in :doc:`specification` says that the lanes stop when no search runs, and with this mutant they keep running after power-up or after a core reset in mid-search. The top-level bench checks the ports only, as sign-off requires of it, so it cannot catch the mutant. The clock gating unit test (see Clock gating) answers it: on a copy of the RTL with this change, its power-up run and its three mid-search reset runs fail. Sign-off's mutant check runs the top-level bench alone, so its count stays 29 of 30.
 
 Own checks
 ~~~~~~~~~~
@@ -363,9 +370,10 @@ What is not checked
 - Only LANES = 61, and only the first three blocks of a 20-segment search. The 336-block full-period search and its 69.0 ms are not simulated.
 - The exact BLOCK_CYCLES value is checked in the workload only. The other runs check the lower bound.
 - ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` keep fixed values, and ``ahb_hready`` low comes only from the one other slave.
-- A transfer that the core carried out just before ``rst_core_n`` fell can still get OKAY, because its acknowledge reaches the AHB side after the reset has begun, and the reset then clears what it wrote. :doc:`interface` (Resets) does not say which response such a transfer gets. The reset order test allows OKAY there, and the bench cuts a write only at the start of its data phase.
+- A transfer that the core carried out just before ``rst_core_n`` fell can get OKAY or ERROR, depending on whether its acknowledge entered the AHB side's synchroniser before the reset cleared it, and the reset then clears what it wrote. :doc:`interface` (Resets) now states this, from a reading of ``acq_bridge`` and ``acq_ahb_slave``. No test aims at that window: the reset order test accepts either response for a transfer whose address phase came before the reset, and the bench cuts a write only at the start of its data phase.
 - Which cause is reported when two apply at once (for example an out-of-range setting without a capture) is not fixed by :doc:`interface` and not tried.
 - The bounds on ``irq`` (8 clk_ahb cycles to rise, 6 to fall after the write that clears it, 4 after ``rst_core_n``) are the bench's own reading of "about three cycles".
 - The resets at the end of a capture are timed from the case's last sample. With the present front end both make it see the start level fall in the two clk_sample cycles in which it writes its last word, and one of them still would if its pipeline grew or shrank by one cycle.
 - The contents of the code memory after ``rst_core_n``. :doc:`interface` (Resets) makes them undefined, because the registers on the macro's address and control pins clear asynchronously and can change inside its setup or hold window. The SRAM model of the RTL simulation keeps its words through the reset, and static timing does not check the assertion of the reset against the macro's clock, so neither can show a lost word. The bench follows the rule instead, as described under Testbench and reset_core.
-- Clock gating. The bench sees only the ports, so it cannot tell whether a clock gate closes while its unit is idle, and the power figure comes from the workload run alone. The mutant that survived run 8 lives in this gap (see Mutants).
+- Clock gating beyond the search datapath. The clock gating unit test checks the seventeen gates of the search datapath, but not the front end's gate on ``clk_sample``, nor any gate in test mode, and the power figure comes from the workload run alone.
+- The four-state reset check (``tests/xcheck``) runs the clocks for 100 ns with the resets high before asserting them. A register without a reset whose data input is known in that time is cleared by those edges and never shows as unknown, so the check cannot find such a register. The clock gating unit test asserts the resets from time zero and found the planted unreset ``accumulate`` this way.
