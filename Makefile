@@ -52,7 +52,7 @@ runs-image: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 # The project's own checks on the final layout, each with its bad input
 own-checks: model cases-check unit xcheck
 	$(MAKE) -f flow/flow.mk -k check-floorplan check-floorplan-case check-floorplan-final \
-	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case trunk-report trunk-report-case \
+	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case trunk-report trunk-report-case \
 	  power-sources route-summary strict-antenna strict-antenna-case
 
 # From a clean checkout to GDS and the hand-off views, then the whole sign-off and the own checks.

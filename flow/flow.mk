@@ -265,7 +265,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTE
 VIEWS := $(FLOW_BUILD)/views
 ROUTE_SCRIPTS := flow/route_load.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: groute droute hold-eco finish views trunk-report trunk-report-case route-summary check-clock-final power-sources
+.PHONY: groute droute hold-eco finish views scan-ends scan-ends-case trunk-report trunk-report-case route-summary check-clock-final power-sources
 
 # Defined ahead of the rules that name it, since make expands a rule's prerequisites as it reads them
 FINAL_TIMING := $(foreach corner,slow fast,$(REPORTS)/final_timing_$(corner).txt)
@@ -375,6 +375,24 @@ strict-antenna-case:
 	status=$$?; tail -n 1 $(FLOW_BUILD)/antenna_cases/good/strict_antenna.txt; \
 	if [ $$status -eq 0 ]; then echo "strict_antenna.sh passed the wire with a diode"; \
 	else echo "strict_antenna.sh did not pass the wire with a diode as it must"; exit 1; fi
+
+# Scan chain ends nearest their pins on the final database, and a copy with chain 0's first flop
+# moved 1,000 um east must fail it
+scan-ends: $(FLOW_BUILD)/final.odb
+	$(OPENROAD) -no_init -python -exit flow/scan_ends.py --db $(FLOW_BUILD)/final.odb --report $(REPORTS)/scan_ends.txt
+
+scan-ends-case: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	$(OPENROAD) -no_init -python -exit tests/cases/scan/move_head.py $(FLOW_BUILD)/final.odb \
+	  $(FLOW_BUILD)/cases/move_head.odb > $(FLOW_BUILD)/cases/move_head_make.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/cases/move_head_make.log; exit 1; }
+	@$(OPENROAD) -no_init -python -exit flow/scan_ends.py --db $(FLOW_BUILD)/cases/move_head.odb \
+	  --report $(FLOW_BUILD)/cases/move_head.txt > $(FLOW_BUILD)/cases/move_head.log 2>&1; status=$$?; \
+	tail -n 1 $(FLOW_BUILD)/cases/move_head.log; \
+	if [ $$status -eq 1 ] && grep -q "^ *0 .* in .* FAIL$$" $(FLOW_BUILD)/cases/move_head.txt \
+	  && [ $$(grep -c "FAIL$$" $(FLOW_BUILD)/cases/move_head.txt) -eq 1 ]; then \
+	  echo "scan_ends.py rejected chain 0's first flop moved east"; \
+	else echo "scan_ends.py did not reject the moved first flop as it must"; exit 1; fi
 
 # Trunk layers and widths on the routed database
 trunk-report: $(FLOW_BUILD)/final.odb

@@ -68,18 +68,28 @@ if unclocked:
     sys.exit(f"scan_stitch: {len(unclocked)} flops reach no clock port, first {unclocked[:5]}")
 
 
-# Order within a strip: sub-rows in a serpentine, an even count, so that the chain
-# starts and ends at the west edge next to the scan pins
-def serpentine(members):
-    members = sorted(members, key=lambda inst: center(inst)[1])
-    height = (center(members[-1])[1] - center(members[0])[1]) / dbu
-    rows = max(2, 2 * round(height / 60))
+# Order within a strip
+# Each half of a strip is a serpentine of an odd number of sub-rows about 60 um
+# high. The south half runs out to the east and the north half back, top row
+# first, so that the chain returns towards the scan pins on the west edge.
+def serpentine(members, reverse_rows=False):
+    if not members:
+        return []
+    members = sorted(members, key=lambda inst: center(inst)[1], reverse=reverse_rows)
+    height = abs(center(members[-1])[1] - center(members[0])[1]) / dbu
+    rows = 2 * round(height / 120) + 1
     order = []
     for row in range(rows):
         part = members[row * len(members) // rows:(row + 1) * len(members) // rows]
-        part.sort(key=lambda inst: center(inst)[0], reverse=bool(row % 2))
+        part.sort(key=lambda inst: center(inst)[0], reverse=(row % 2) != reverse_rows)
         order.extend(part)
     return order
+
+
+def out_and_back(members):
+    members = sorted(members, key=lambda inst: center(inst)[1])
+    half = len(members) // 2
+    return serpentine(members[:half]) + serpentine(members[half:], reverse_rows=True)
 
 
 def split_strips(members, count):
@@ -124,11 +134,41 @@ def place_synchronisers(order):
     return [inst for unit in units for inst in unit]
 
 
+# Chain ends
+# Each chain starts at the flop nearest its scan_in pin and ends at the one nearest
+# its scan_out pin, so that the port nets stay short. Synchroniser stages are never ends.
+def pin_center(name):
+    box = block.findBTerm(name).getBPins()[0].getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def nearest(members, pin):
+    point = pin_center(pin)
+    return min(members, key=lambda inst: (abs(center(inst)[0] - point[0]) + abs(center(inst)[1] - point[1]), inst.getName()))
+
+
+def synchroniser_stages(members):
+    stages = set()
+    for inst in (inst for inst in members if is_first_stage(inst)):
+        stages.add(inst.getName())
+        second = second_stage(inst, members)
+        if second is not None:
+            stages.add(second.getName())
+    return stages
+
+
 chains = {}
 for clock, indices in chain_plan.items():
     strips = split_strips(groups[clock], len(indices))
     for index, strip in zip(indices, strips):
-        chains[index] = place_synchronisers(serpentine(strip))
+        stages = synchroniser_stages(strip)
+        candidates = [inst for inst in strip if inst.getName() not in stages]
+        head = nearest(candidates, f"scan_in[{index}]")
+        tail = nearest([inst for inst in candidates if inst.getName() != head.getName()], f"scan_out[{index}]")
+        middle = [inst for inst in strip if inst.getName() not in (head.getName(), tail.getName())]
+        chains[index] = place_synchronisers([head] + out_and_back(middle) + [tail])
+        if chains[index][0].getName() != head.getName() or chains[index][-1].getName() != tail.getName():
+            sys.exit(f"scan_stitch: chain {index} lost its end flops to the synchroniser order")
 
 
 # Stitching
