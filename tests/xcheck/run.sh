@@ -95,24 +95,42 @@ if [ ! -s "$out/xcheck.vvp" ]; then
   exit 1
 fi
 
-# run
-timeout 900 vvp -n "$out/xcheck.vvp" > "$out/sim.log" 2>&1
-status=$?
-cat "$out/sim.log"
-verdict=$(grep -E "^XCHECK (PASS|FAIL)" "$out/sim.log" | tail -1)
+# runs: clocks before the reset, then the resets low from power-up
+verdicts=()
+statuses=()
+for start in clocks_first reset_at_power_up; do
+  plusarg=
+  [ "$start" = reset_at_power_up ] && plusarg=+reset_at_power_up
+  timeout 900 vvp -n "$out/xcheck.vvp" $plusarg > "$out/sim_$start.log" 2>&1
+  statuses+=($?)
+  echo "== $start"
+  cat "$out/sim_$start.log"
+  verdict=$(grep -E "^XCHECK (PASS|FAIL)" "$out/sim_$start.log" | tail -1)
+  [ -n "$verdict" ] || verdict="XCHECK FAIL no verdict"
+  verdicts+=("$verdict")
+done
 
 if [ "$mode" = bad ]; then
-  # the bad input removes the reset of res_valid
-  if [[ "$verdict" == "XCHECK FAIL"*res_valid* ]] && [ "$status" -ne 0 ]; then
-    echo "bad input caught"
+  # the bad input removes the reset of res_valid, and both runs must see it
+  caught=0
+  for index in 0 1; do
+    if [[ "${verdicts[$index]}" == "XCHECK FAIL"*res_valid* ]] && [ "${statuses[$index]}" -ne 0 ]; then
+      caught=$((caught + 1))
+    fi
+  done
+  if [ "$caught" -eq 2 ]; then
+    echo "bad input caught in both runs"
     exit 0
   fi
-  echo "bad input NOT caught (exit $status)"
+  echo "bad input NOT caught in both runs (caught in $caught)"
   exit 1
 fi
 
-if [ "$verdict" = "XCHECK PASS" ] && [ "$status" -eq 0 ]; then
-  exit 0
-fi
-[ -n "$verdict" ] || echo "XCHECK FAIL no verdict (exit $status), see $out/sim.log"
-exit 1
+for index in 0 1; do
+  if [ "${verdicts[$index]}" != "XCHECK PASS" ] || [ "${statuses[$index]}" -ne 0 ]; then
+    echo "XCHECK FAIL run $((index + 1)) of 2: ${verdicts[$index]} (exit ${statuses[$index]}), see $out"
+    exit 1
+  fi
+done
+echo "XCHECK PASS both runs"
+exit 0

@@ -192,7 +192,15 @@ module xcheck_tb;
   logic [31:0] status_word;
 
   initial begin
-    // power-up state with the resets high, every register unknown
+    // power-up state, every register unknown
+    // By default the resets stay high for the first 100 ns, so the clocks run
+    // before the reset. With +reset_at_power_up they are low from time zero, so
+    // that no edge before the reset can clear a register that has no reset.
+    if ($test$plusargs("reset_at_power_up")) begin
+      rst_core_n = 1'b0;
+      rst_sample_n = 1'b0;
+      rst_ahb_n = 1'b0;
+    end
     #100.7;
     $display("before reset: ahb_hreadyout %b ahb_hresp %b irq %b res_valid %b",
              ahb_hreadyout, ahb_hresp, irq, res_valid);
