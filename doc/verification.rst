@@ -376,4 +376,4 @@ What is not checked
 - The resets at the end of a capture are timed from the case's last sample. With the present front end both make it see the start level fall in the two clk_sample cycles in which it writes its last word, and one of them still would if its pipeline grew or shrank by one cycle.
 - The contents of the code memory after ``rst_core_n``. :doc:`interface` (Resets) makes them undefined, because the registers on the macro's address and control pins clear asynchronously and can change inside its setup or hold window. The SRAM model of the RTL simulation keeps its words through the reset, and static timing does not check the assertion of the reset against the macro's clock, so neither can show a lost word. The bench follows the rule instead, as described under Testbench and reset_core.
 - Clock gating beyond the search datapath. The clock gating unit test checks the seventeen gates of the search datapath, but not the front end's gate on ``clk_sample``, nor any gate in test mode, and the power figure comes from the workload run alone.
-- The four-state reset check (``tests/xcheck``) sees the ports only, so a register without a reset that no port reads while idle (such as the planted unreset ``accumulate`` of the clock gating test) does not show in it. Until commit 8470978 it also ran the clocks for 100 ns with the resets high before asserting them, and those edges could clear such a register before the check began. It now runs a second time with the resets low from time zero.
+- The four-state reset check (``tests/xcheck``) sees the ports only, so a register without a reset that no port reads while idle (such as the planted unreset ``accumulate`` of the clock gating test) does not show in it. Up to commit 8470978 it ran only with the clocks running for 100 ns with the resets high before asserting them, and those edges could clear such a register before the check began. Later commits also run it with the resets low from time zero.
