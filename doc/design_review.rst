@@ -51,17 +51,17 @@ The plan was reviewed before design work against the requirements alone. Each fa
      - A west-rooted spine shares only about 0.4 ns of path between near and far sinks, so the derates alone give 0.3 ns of skew. A 0.3 ns SRAM clock lead then breaks the 0.6 ns target.
      - serious
      - One unbranched trunk to the middle of the band, branching from there. The SRAM lead is 0.1 ns at most, and only where a run needs it.
-     - ``flow/clock_report.tcl`` on the final database of runs 10 and 11 (release 1.0, commit f907563) with extracted parasitics: insertion delay 2.240 ns, skew 0.485 ns
+     - ``flow/clock_report.tcl`` on the final database of run 12 (release 1.1, commit 8470978) with extracted parasitics: insertion delay 2.234 ns, skew 0.491 ns (2.240 ns and 0.485 ns on runs 10 and 11)
    * - DR-9
      - A net that feeds both an SRAM clock pin and a leaf driver counts as a leaf under the plan but as a trunk under the requirements, so it escapes the layer rule and the trunk report.
      - serious
      - A trunk net drives any clock buffer, inverter or clock gate input, whatever else it drives. Each SRAM clock pin is on a leaf net.
-     - ``flow/trunk_report.py`` on the final database of runs 10 and 11 (release 1.0): every SRAM clock pin on a leaf net, every one of the 457 trunk nets with the trunk rule, and no segment off Metal4 and Metal5
+     - ``flow/trunk_report.py`` on the final database of runs 10, 11 and 12 (releases 1.0 and 1.1): every SRAM clock pin on a leaf net, every one of the 457 trunk nets with the trunk rule, and no segment off Metal4 and Metal5
    * - DR-10
      - Sign-off feeds every TopMetal1 supply pin, which hides the drop that the chip's TopMetal2 feed would give.
      - minor
      - Power sources are the assumed TopMetal2 crossings, with their pitch in the integration notes. The 3% stays the block's own, since the block is one level.
-     - IR drop in the sign-off of runs 10 and 11 (release 1.0): 0.08% on VDD and 0.09% on VSS with sources at the 456 crossings of each rail
+     - IR drop in the sign-off of runs 10, 11 and 12 (releases 1.0 and 1.1): 0.08% on VDD and 0.09% on VSS with sources at the 456 crossings of each rail
    * - DR-11
      - The plan's lane count for a search under 70 ms was 62. At 61 lanes it is 336 blocks of 20,537 cycles, 69.0 ms.
      - minor

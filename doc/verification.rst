@@ -113,6 +113,11 @@ Clock gating
 
 Six runs power up in the six release orders of the three resets, with the resets asserted from time zero, and stay idle and then serve bus traffic. One run loads the code memory and runs two searches, and requires the accumulate gate to open on each of the 1,023 bins and every checked gate to open at least once. Three runs pull ``rst_core_n`` low in mid-search while the accumulate or hold gate is open, for 47.3 ns, 1 us and 3.1 ns, and require every gate to be closed four cycles after the release. The script also builds a copy of the RTL in which the bin reader's ``accumulate`` register has no reset, which is the change of the surviving mutant 3 (see Mutants), and requires the power-up run and the three mid-search reset runs to fail by a check. With the RTL of commit 7103836 (unchanged since 075d2bc) all ten runs passed and the four planted-fault runs failed as required, in 59 s on 4 cores. The pin gates of buffers 1 to 4 are only seen closed, since a one-segment capture never reaches those buffers, and ABORT, a reset during the capture and ``scan_en`` are not exercised here.
 
+Results of release 1.1 (run 12)
+-------------------------------
+
+Run 12 is release 1.1. It was built from a clean checkout with ``make signoff`` on the flow scripts of commit 8470978, whose only change to the layout is the order of the scan chains (:doc:`../runs/12_scan_ends`). The whole sign-off command ran on run 12's final database with the own checks beside it, compared the lock, and ended SIGNOFF PASS with 30 checks passed and frozen, rebuilt, levels and faults not applicable. DRC ran the kit's main and extra rules with no marker. ``signoff run signoff/acq_engine.toml --release`` ran on the same build and ended SIGNOFF PASS with the same 30 checks. Every own check passed in ``make signoff`` and rejected its planted input, the new scan end check and the clock gating unit test among them. The figures: setup +0.201 ns, hold +0.219, +0.143 and +0.053 ns at the slow, typical and fast corners, IR drop 0.08% on VDD and 0.09% on VSS, 5.87 mW, coverage 98.7% of lines and 98.0% of branches, and 29 of 30 mutants and 20 of 20 in control logic (the survivor is mutant 3 again). The RTL and the bench are those of run 11, so the function checks repeat run 11's results. The four-state reset check in that checkout was the version of commit 8470978, with one run, and its second run (resets low from time zero) passed in CI on commit ccdf449.
+
 Results of the release run (run 11)
 -----------------------------------
 
@@ -282,8 +287,8 @@ Own checks
      - the committed test cases equal a fresh generation by the model
      - passed
    * - unit
-     - front end (five cases, and a wrong bin that must fail), combiners at 5, 7, 48 and 96 lanes, peak list (directed sequence and three streams of 4,000 offers), search at 48, 61, 64 and 96 lanes and on three model cases
-     - every case passed, the combiner's planted wrong cell failed
+     - front end (five cases, and a wrong bin that must fail), combiners at 5, 7, 48 and 96 lanes, peak list (directed sequence and three streams of 4,000 offers), search at 48, 61, 64 and 96 lanes and on three model cases; from run 12 on also the reset release orders and the clock gating (see Reset release orders and Clock gating)
+     - every case passed, the combiner's planted wrong cell failed; on run 12 also 37 reset order runs and 10 clock gating runs passed and their planted faults failed
    * - xcheck
      - four-state reset check: every control output is known once reset has acted, once with the clocks running 100 ns before the reset and once with the resets low from time zero, and a copy with the reset of ``res_valid`` removed must fail both runs (``--bad``)
      - ``XCHECK PASS``, the copy gave ``XCHECK FAIL res_valid``
@@ -302,6 +307,9 @@ Own checks
    * - scan-shift, scan-shift-case
      - a shift through each of the ten chains of the final netlist, and a netlist with a link of chain 3 cut
      - 10 of 10 chains passed (eight of 745 or 746 flops, 177, 100), the cut chain rejected (9 passed, 1 failed)
+   * - scan-ends, scan-ends-case
+     - each chain traced on the final database, its first flop the nearest to its scan_in pin and its last the nearest to its scan_out pin (synchroniser stages aside, 20 um allowed for legalisation), and a copy with chain 0's first flop moved 1,000 um east
+     - added for run 12: all 20 ends the nearest flops, the moved flop rejected; on run 11's final database the check fails 11 ends
    * - trunk-report, trunk-report-case
      - clock trunk segments on Metal4 or Metal5 at double width, and a copy with one trunk segment moved to Metal3
      - failed, 461 segments off the rule (254 on Metal2, 207 on Metal3), on the pending list. The moved segment was rejected

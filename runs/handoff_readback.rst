@@ -79,3 +79,8 @@ Run 11 (release)
 ----------------
 
 On the release run (flow commit f907563, from a clean checkout, :doc:`11_release`) the final database came out byte-identical to run 10's, and both read-back checks gave run 10's figures again: the outline and all 180 pins agree to 0.000 um, the model is within +12.6 ps (setup, ``res_data[5]``) and +16.8 ps (hold, ``ahb_hready``) of the flat netlist at the slow corner and within +5.2 ps and +4.6 ps at the fast corner, and the moved pin and the edited arc were both rejected. The trunk report in the set lists 0 segments off the rule. ``make handoff`` took 8.5 minutes on two threads beside sign-off, and the read-back about one and a half minutes.
+
+Run 12 (release 1.1)
+--------------------
+
+On run 12 (flow commit 8470978, from a clean checkout, :doc:`12_scan_ends`) the chain order changed, and with it placement and routing. Both read-back checks passed: the outline and all 180 pins agree to 0.000 um, and the model is within +12.7 ps (setup, ``res_data[5]``) and +17.9 ps (hold, ``ahb_hready``) of the flat netlist at the slow corner and within +5.3 ps (setup, ``res_data[40]``) and +4.8 ps (hold, ``ahb_hready``) at the fast corner. The moved pin (``res_valid``, 2.400 um) and the edited arc (``res_ready``, -100.0 ps) were both rejected. The trunk report in the set lists 457 trunk nets and 0 segments off the rule. The steps of ``make handoff`` took 7 minutes on two threads beside sign-off, and the manifest names ``v1.0-5-g8470978`` for each of its 17 files.

@@ -120,10 +120,19 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean
      - byte-identical to run 10's databases; the same figures
+   * - 12
+     - 075d2bc (RTL), 8470978 (flow)
+     - release 1.1: scan chains from the flop nearest each scan_in pin to the one nearest each scan_out pin; clean checkout, ``make signoff`` (SIGNOFF PASS, own checks passed), ``make handoff`` and its read-back, ``signoff run --release`` (SIGNOFF PASS)
+     - +0.201
+     - 0
+     - +0.053
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean
+     - 54.16%, 51,192 placed cells; insertion 2.234 ns, skew 0.491 ns; 0 trunk segments off the rule; all 20 chain ends nearest their pins
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
-The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 11. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 12. A later RTL change needs a reason from a report, a review or a failing test.
 
 ``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it.
 
@@ -139,4 +148,5 @@ Records:
 - :doc:`08_corner_parasitics` (run 8)
 - :doc:`09_trunks_first` (runs 9 and 10)
 - :doc:`11_release` (run 11, release 1.0)
-- :doc:`handoff_readback` (hand-off read-back on runs 8, 10 and 11)
+- :doc:`12_scan_ends` (run 12, release 1.1)
+- :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)
