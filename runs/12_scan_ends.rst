@@ -6,7 +6,7 @@ RTL of commit 075d2bc (frozen), flow scripts of commit 8470978, 8 threads. Run 1
 Cause and fix
 -------------
 
-Run 11 started and ended each chain at the west end of its strip, which is where the old serpentine turned. Two chains started and nine ended far from the flop nearest their scan pin, up to 1,850 um for chain 7's end, so the port nets crossed the band and the macro rows. The stitching stage now picks the flop nearest ``scan_in[n]`` as the head and the next one nearest ``scan_out[n]`` as the tail, leaving out synchroniser stages, which may not end a chain. Between them the strip's south half runs out to the east and its north half back to the west, each as a serpentine of an odd number of sub-rows, so the chain comes back to the scan pins. The scan links inside the chains add up to about the same length as before (159,577 um against 159,172 um, pin links aside, on the stitched placement), and ``repair_design`` put 43 buffers on long scan wires where run 11 put 50.
+Run 11 started and ended each chain at the west end of its strip, which is where the old serpentine turned. Two chains started and nine ended farther from their scan pin than the nearest flop of the chain, by up to 1,850 um at chain 7's end, so their port nets ran that much longer than needed. The stitching stage now picks the flop nearest ``scan_in[n]`` as the head and the next one nearest ``scan_out[n]`` as the tail, leaving out synchroniser stages, which may not end a chain. Between them the strip's south half runs out to the east and its north half back to the west, each as a serpentine of an odd number of sub-rows, so the chain comes back to the scan pins. The scan links inside the chains add up to about the same length as before (159,577 um against 159,172 um, pin links aside, on the stitched placement), and ``repair_design`` put 43 buffers on long scan wires where run 11 put 50.
 
 ``flow/scan_ends.py`` is the new own check. It traces every chain in the final database from ``scan_in[n]`` through buffers and delay cells to ``scan_out[n]`` and compares each end with the nearest flop of its chain, synchroniser stages aside, allowing 20 um for the legalisation after stitching. On run 11's final database it fails 11 ends, and ``scan-ends-case`` shows it rejecting a copy of run 12's database with chain 0's first flop moved 1,000 um east.
 
