@@ -27,7 +27,7 @@ HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF)/$(lastword $(subs
 
 .PHONY: handoff handoff-database handoff-gds handoff-layout handoff-slow handoff-fast handoff-sdc-func \
         handoff-sdc-shift handoff-grade handoff-trunks handoff-lef-gds handoff-lef-gds-case handoff-model \
-        handoff-model-case handoff-readback pin-table pin-table-check
+        handoff-model-case handoff-chip-read handoff-readback pin-table pin-table-check
 
 # $(call handoff_step,target,command): one step with its log and its time
 define handoff_step
@@ -91,7 +91,7 @@ $(HANDOFF)/trunk_report.txt: $(HANDOFF_TOP).odb flow/trunk_report.py constraints
 	  echo "handoff: the trunk report did not finish"; rm -f $@; exit 1; fi
 
 # Read-back checks
-handoff-readback: handoff-lef-gds handoff-lef-gds-case handoff-model handoff-model-case
+handoff-readback: handoff-lef-gds handoff-lef-gds-case handoff-model handoff-model-case handoff-chip-read
 
 # LEF against GDS, both read by KLayout: outline, and every pin's layer and shapes
 LEF_GDS_CHECK = $(KLAYOUT_PYTHON) flow/check_lef_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt \
@@ -162,3 +162,10 @@ pin-table: $(HANDOFF_TOP).lef flow/pin_table.py constraints/func.sdc
 
 pin-table-check: $(HANDOFF_TOP).lef flow/pin_table.py constraints/func.sdc
 	$(PYTHON) flow/pin_table.py --lef $(HANDOFF_TOP).lef --sdc constraints/func.sdc --doc doc/integration.rst --check
+
+# The block read back at chip level: every pin routed from outside, and a LEF copy with
+# res_valid buried must fail for that pin
+handoff-chip-read: $(HANDOFF_TOP).lef $(HANDOFF_TOP).v $(HANDOFF_TOP)_slow.lib flow/chip_netlist.py flow/chip_read.tcl \
+    tests/cases/handoff/bury_pin.py tests/handoff/chip_read.sh
+	HANDOFF=$(HANDOFF) OUT=$(HANDOFF_CHECKS)/chip_read FLOW_THREADS=$(HANDOFF_THREADS) OPENROAD=$(OPENROAD) \
+	  PYTHON=$(PYTHON) tests/handoff/chip_read.sh

@@ -54,13 +54,13 @@ Other targets: `make place` (the flow to placement, each stage rerun only when i
 
 ## Hand-off
 
-`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the final database, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. Its steps took 7 minutes on two threads on run 12, beside sign-off. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
+`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the final database, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. Its steps took 7 minutes on two threads on run 12, beside sign-off. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, routes a small chip-level netlist to every pin of the LEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
 
 ## Release
 
 Release 1.1 is commit 8470978, signed off on run 12 ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). From a clean checkout, `make signoff` built the layout and ran the whole sign-off, which ended SIGNOFF PASS with the lock compared, and the own checks, which all passed. The checkout started at commit d1c1b60 and was fast-forwarded to 8470978 during detailed routing. That commit changes only a case script of the own checks, which no flow stage reads. `make handoff` and `make handoff-readback` then built the hand-off set, whose manifest names 8470978 for each file, and read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. Every figure in the table above is run 12's. Release 1.0 was commit f907563, signed off on run 11 ([runs/11_release.rst](runs/11_release.rst)).
 
-Nothing is open against the limits. Some weaknesses stay, each listed where it arises. By our argument, sign-off's surviving mutant (mutant 3) changes no port, which sign-off's prover did not decide, so the top-level bench cannot catch it. The clock gating unit test catches it, but sign-off's mutant check does not run that test ([doc/verification.rst](doc/verification.rst), Mutants). The hand-off views have not been read by a chip-level netlist ([runs/handoff_readback.rst](runs/handoff_readback.rst)). The four-state reset check of the release checkout ran only with the clocks running before the reset. Its second run, with the resets low from time zero, came in commit ba03cb1 and passed in CI on commit ccdf449, on the same RTL.
+Nothing is open against the limits. Some weaknesses stay, each listed where it arises. By our argument, sign-off's surviving mutant (mutant 3) changes no port, which sign-off's prover did not decide, so the top-level bench cannot catch it. The clock gating unit test catches it, but sign-off's mutant check does not run that test ([doc/verification.rst](doc/verification.rst), Mutants). The hand-off LEF has been read at chip level only by a small netlist of one buffer per pin, placed and routed to every pin after the release commit, and the timing model only by a wrapper of the block's own ports ([runs/handoff_readback.rst](runs/handoff_readback.rst)). The four-state reset check of the release checkout ran only with the clocks running before the reset. Its second run, with the resets low from time zero, came in commit ba03cb1 and passed in CI on commit ccdf449, on the same RTL.
 
 ## Tools
 
