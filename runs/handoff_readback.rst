@@ -85,7 +85,7 @@ Run 12 (release 1.1)
 
 On run 12 (flow commit 8470978, from a clean checkout, :doc:`12_scan_ends`) the chain order changed, and with it placement and routing. Both read-back checks passed: the outline and all 180 pins agree to 0.000 um, and the model is within +12.7 ps (setup, ``res_data[5]``) and +17.9 ps (hold, ``ahb_hready``) of the flat netlist at the slow corner and within +5.3 ps (setup, ``res_data[40]``) and +4.8 ps (hold, ``ahb_hready``) at the fast corner. The moved pin (``res_valid``, 2.400 um) and the edited arc (``res_ready``, -100.0 ps) were both rejected. The trunk report in the set lists 457 trunk nets and 0 segments off the rule. The steps of ``make handoff`` took 7 minutes on two threads beside sign-off, and the manifest names ``v1.0-5-g8470978`` for each of its 17 files.
 
-A third read-back came after the release commit. ``tests/handoff/chip_read.sh`` (``make handoff-chip-read``, part of ``make handoff-readback`` from commit 9e15aca on) writes a chip-level netlist with the block as one instance and a ``sg13g2_buf_4`` between each block pin and a chip port (``flow/chip_netlist.py``). ``flow/chip_read.tcl`` reads it in OpenROAD with the kit's LEFs and the hand-off LEF, fixes the block in a die 60 um larger on each side, places the 178 buffers and the ports around it, drops TopMetal2 straps onto the block's TopMetal1 supply pins, and routes every signal net on Metal2 to Metal5. It fails where the router finds no access point on a block pin, where a block pin's net has no wire on the pin's layer reaching the pin, or where the detailed router leaves a violation. On run 12's hand-off set, with two threads:
+A third read-back came after the release commit. ``tests/handoff/chip_read.sh`` (``make handoff-chip-read``, part of ``make handoff-readback`` from commit 18c2501 on) writes a chip-level netlist with the block as one instance and a ``sg13g2_buf_4`` between each block pin and a chip port (``flow/chip_netlist.py``). ``flow/chip_read.tcl`` reads it in OpenROAD with the kit's LEFs and the hand-off LEF, fixes the block in a die 60 um larger on each side, places the 178 buffers and the ports around it, drops TopMetal2 straps onto the block's TopMetal1 supply pins, and routes every signal net on Metal2 to Metal5. It fails where the router finds no access point on a block pin, where a block pin's net has no wire on the pin's layer reaching the pin, or where the detailed router leaves a violation. On run 12's hand-off set, with two threads:
 
 .. code-block:: text
 
