@@ -345,7 +345,7 @@ Sign-off left five checks with nothing to judge on run 8. The other rows are wha
    * - faults (sign-off)
      - no ``[[fault]]`` is listed. The project plants its bad inputs in the own checks' case targets instead.
    * - record (sign-off)
-     - run 8 wrote its figures to ``runs/signoff.csv`` with ``--record``, so there was nothing to compare them with.
+     - passed in run 12's whole sign-off and its release run, which compared 16 figures with run 10's in ``runs/signoff.csv``. The recording run on run 12's build (checkout at commit 9291ade) wrote run 12's figures there with ``--record`` and so compared nothing itself.
    * - metal density
      - not checked. The kit's density rules apply after fill, and the block's GDS has filler cells but no metal fill.
    * - inside the SRAMs

@@ -134,7 +134,7 @@ Release run
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release bars leave out the kit's extra DRC rules for a block of over 10,000 cells, and the whole sign-off above ran them. The record check compared the figures with ``runs/signoff.csv``, which run 10 recorded, and found all 16 within bounds. ``--record`` cannot be given with ``--release``, and no separate recording run was made, so ``runs/signoff.csv`` still holds run 10's figures.
+The release bars leave out the kit's extra DRC rules for a block of over 10,000 cells, and the whole sign-off above ran them. The record check compared the figures with ``runs/signoff.csv``, which run 10 recorded, and found all 16 within bounds. ``--record`` cannot be given with ``--release``, so ``runs/signoff.csv`` still held run 10's figures after the release. A later recording run wrote run 12's figures there (see Recording run below).
 
 .. list-table:: Figures of the release run
    :header-rows: 1
@@ -177,6 +177,20 @@ The release bars leave out the kit's extra DRC rules for a block of over 10,000 
      - 29 of 30, 20 of 20 (the survivor is mutant 3, as before)
 
 The worst path of each mode, corner and check is in ``runs/12_worst_paths.txt``. The worst fast-corner hold path in shift mode now runs from ``rst_core_n`` to its synchroniser's second stage (+0.053 ns, group asynchronous).
+
+Recording run
+-------------
+
+After the release, ``signoff run signoff/acq_engine.toml -j 12 --record --out build/signoff/record12`` ran the whole sign-off once more on run 12's build, from a checkout at commit 9291ade. The commits after 8470978 change documents, the four-state check's second run and the chip-level read-back, and no flow stage or sign-off input. It took 99 minutes, 5,958 s of them in DRC with the extra rules.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5958 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_block_cycles=20524 synth_cells=46067 die_area_um2=5.2193e+06 core_area_um2=5.1178e+06 cell_area_um2=8.4314e+05 wire_length_um=2.2402e+06 power_mw=5.873 period_ns=10 setup_slack_ns=0.20116 hold_slack_ns=0.052851 timed_endpoints=28066 exceptions=24 excepted_endpoints=520 max_delays_ns=121.09
+   SIGNOFF PASS acq_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, as in the whole sign-off above, and the figures agree with the release run's table above to the digits it gives. ``runs/signoff.csv`` now holds run 12's figures, and later runs are compared with them.
 
 Hand-off
 --------

@@ -134,7 +134,7 @@ The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit 
 
 The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 12. A later RTL change needs a reason from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it.
+``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. It holds run 12's figures, written by a whole sign-off with ``--record`` on run 12's build from a checkout at commit 9291ade (SIGNOFF PASS, :doc:`12_scan_ends`, Recording run).
 
 Records:
 

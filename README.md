@@ -12,7 +12,7 @@ The RTL is frozen at commit 075d2bc, after the detector's exclusion rules were c
 
 ## Targets and results
 
-The figures come from the RTL of commit 075d2bc, frozen, and from run 12, the release run of 1.1, whose flow scripts are those of commit 8470978 ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's, on run 12's final database. Its release run compared its figures with `runs/signoff.csv`, which run 10 recorded, and found them all within bounds.
+The figures come from the RTL of commit 075d2bc, frozen, and from run 12, the release run of 1.1, whose flow scripts are those of commit 8470978 ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's, on run 12's final database. Its release run compared its figures with `runs/signoff.csv`, which run 10 had recorded, and found them all within bounds. A later whole sign-off on the same build, run from commit 9291ade with `--record`, ended SIGNOFF PASS and wrote run 12's figures to `runs/signoff.csv` ([runs/12_scan_ends.rst](runs/12_scan_ends.rst), Recording run).
 
 | target | limit | measured | status |
 |---|---|---|---|
