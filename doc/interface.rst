@@ -138,11 +138,11 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
    * - 0x00C
      - STATUS
      - RO, W1C
-     - [0] BUSY, [1] CAPTURING, [2] SEARCHING, [3] SENDING, [4] DONE (W1C), [5] ERROR (W1C), [6] CAPTURE_VALID, [10:8] ERROR_CAUSE, [24:16] BLOCK (index of the block being searched)
+     - [0] BUSY, [1] CAPTURING, [2] SEARCHING, [3] SENDING, [4] DONE (W1C), [5] ERROR (W1C), [6] CAPTURE_VALID, [7] CAPTURED (W1C), [10:8] ERROR_CAUSE, [24:16] BLOCK (index of the block being searched)
    * - 0x010
      - IRQ_ENABLE
      - RW
-     - [0] DONE, [1] ERROR. Reset 0.
+     - [0] DONE, [1] ERROR, [2] CAPTURED. Reset 0.
    * - 0x014
      - NCO_WORD
      - RW
@@ -188,7 +188,7 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
      - RW
      - word (offset - 0x800) / 4 of the code memory; chip 32i + j is bit j of word i. No reset, and undefined after ``rst_core_n`` (see Resets).
 
-Unused bits read 0. RO registers ignore writes. A write to STATUS clears DONE and ERROR where its bits 4 and 5 are 1 and changes nothing else. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register.
+Unused bits read 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR and CAPTURED where its bits 4, 5 and 7 are 1 and changes nothing else. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register.
 
 STATUS.ERROR_CAUSE holds the cause of the latest error:
 
@@ -216,6 +216,8 @@ STATUS.ERROR_CAUSE holds the cause of the latest error:
 
 ERROR sets with each of these, and DONE sets only when a pass completes, after its last marked word has been taken. A completed capture sets CAPTURE_VALID, which stays set until the next START or ``rst_core_n``. The number of captured segments is kept with it. SEARCH over a capture of more segments than SEGMENTS uses its first SEGMENTS segments.
 
+CAPTURED tells software that the samples are in the buffer, so that the RF front end can be switched off while the search runs. It sets in the ``clk_core`` cycle in which a capture completes, the same event that sets CAPTURE_VALID, and the pass goes on with its search. A START therefore sets it once, at the end of its capture. A capture that ends by ABORT, the completion cycle included, or by ``rst_sample_n`` does not set it, and SEARCH never does. Unlike CAPTURE_VALID, it is not cleared by START. It stays set until software writes 1 to STATUS bit 7 or ``rst_core_n`` is asserted. CAPTURED and IRQ_ENABLE[2] came with release 1.2; in release 1.1 both bits read 0 and ignore writes.
+
 Result words
 ------------
 
@@ -240,7 +242,7 @@ The result port sends one word for each marked peak, in rank order, with a valid
 Interrupt
 ---------
 
-``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1])``, seen through a synchroniser into ``clk_ahb``. It falls about three ``clk_ahb`` cycles after the write that clears the bit or the enable. It is low while ``rst_ahb_n`` is asserted, and falls about three ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
+``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2])``, seen through a synchroniser into ``clk_ahb``. It rises about three ``clk_ahb`` cycles after the flag sets, or after the write that sets the enable while the flag is already set. It falls about three ``clk_ahb`` cycles after the write that clears the bit or the enable. It is low while ``rst_ahb_n`` is asserted, and falls about three ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
 
 Requests that meet
 ------------------
@@ -261,7 +263,7 @@ Requests that meet
      - ERROR response, no effect; the replica generator owns the memory during a pass
    * - a code memory access while idle
      - OKAY; a write is stored, a read returns the word
-   * - a STATUS write that clears DONE or ERROR in the cycle in which the same bit is set
+   * - a STATUS write that clears DONE, ERROR or CAPTURED in the cycle in which the same bit is set
      - the bit stays set
    * - a read of FLOOR to PEAK3_HI while a search completes
      - returns the old or the new value, never a mix of the two within one register
@@ -274,7 +276,9 @@ Requests that meet
    * - ABORT in the cycle in which the search completes
      - the pass completes and sends its words
    * - ABORT in the cycle in which the capture completes
-     - the abort wins, cause 5, CAPTURE_VALID stays 0
+     - the abort wins, cause 5, CAPTURE_VALID and CAPTURED stay 0
+   * - ``rst_sample_n`` during a capture
+     - cause 4, CAPTURE_VALID and CAPTURED stay 0
    * - START while the sample domain is in reset
      - the pass waits in CAPTURING until the front end leaves reset and has seen start low, then captures normally
 
@@ -290,7 +294,7 @@ Each domain can be reset alone. ``rst_core_n`` and ``rst_sample_n`` are asserted
    * - reset
      - outcome
    * - rst_core_n
-     - Ends the pass, clears every register to its reset value and CAPTURE_VALID, drops ``res_valid`` at once (a word being offered is lost), and ignores ``res_ready``. The front end sees the start level fall and stops its capture. While the core domain is in reset, and after it until the core has seen the AHB request low, every AHB transfer gets an ERROR response. A transfer that the core served just before the reset began ends with OKAY if its acknowledge had already entered the AHB side's synchroniser, and with ERROR otherwise. Either way the reset then clears what it wrote, as it clears every other register, and an OKAY read returns the value that the core read. The code memory's contents are undefined afterwards, because the registers on its address and control pins clear asynchronously and can change inside the macro's setup or hold window. Software must load all 320 words again before the next pass.
+     - Ends the pass, clears every register to its reset value, CAPTURE_VALID and CAPTURED, drops ``res_valid`` at once (a word being offered is lost), and ignores ``res_ready``. The front end sees the start level fall and stops its capture. While the core domain is in reset, and after it until the core has seen the AHB request low, every AHB transfer gets an ERROR response. A transfer that the core served just before the reset began ends with OKAY if its acknowledge had already entered the AHB side's synchroniser, and with ERROR otherwise. Either way the reset then clears what it wrote, as it clears every other register, and an OKAY read returns the value that the core read. The code memory's contents are undefined afterwards, because the registers on its address and control pins clear asynchronously and can change inside the macro's setup or hold window. Software must load all 320 words again before the next pass.
    * - rst_sample_n
      - Ends a capture in progress. The core ends the pass with ERROR cause 4. Until the front end has seen the start level low after its reset, it ignores the start level, so a start raised before the reset never begins a capture late. A search that does not need the front end (SEARCH, or START after the capture is done) runs on.
    * - rst_ahb_n

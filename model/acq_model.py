@@ -468,3 +468,56 @@ def start_pass(nibbles, code, settings, lanes):
     """START: capture from the nibbles numbered from the mark, then search."""
     words = capture(nibbles, settings.window_offset, settings.nco_word, settings.segments)
     return words, search(words, code, settings, lanes)
+
+
+# STATUS flags and the interrupt, one clk_core cycle a step
+STATUS_DONE = 1 << 4
+STATUS_ERROR = 1 << 5
+STATUS_CAPTURED = 1 << 7
+IRQ_DONE = 1 << 0
+IRQ_ERROR = 1 << 1
+IRQ_CAPTURED = 1 << 2
+
+
+@dataclass
+class StatusFlags:
+    """DONE, ERROR and CAPTURED with IRQ_ENABLE, as software and irq see them.
+
+    A capture ends with one of "complete", "abort" or "sample_reset". Only a
+    completion without ABORT in the same cycle sets CAPTURED. A set wins over a
+    clear written in the same cycle.
+    """
+
+    done: bool = False
+    error: bool = False
+    captured: bool = False
+    irq_enable: int = 0
+
+    def step(self, capture_end=None, abort=False, pass_done=False, error=False,
+             status_write=None, irq_enable_write=None):
+        captured_set = capture_end == "complete" and not abort
+        error_set = error or abort or capture_end == "sample_reset"
+        if status_write is not None:
+            if status_write & STATUS_DONE and not pass_done:
+                self.done = False
+            if status_write & STATUS_ERROR and not error_set:
+                self.error = False
+            if status_write & STATUS_CAPTURED and not captured_set:
+                self.captured = False
+        if irq_enable_write is not None:
+            self.irq_enable = irq_enable_write & (IRQ_DONE | IRQ_ERROR | IRQ_CAPTURED)
+        self.done |= pass_done
+        self.error |= error_set
+        self.captured |= captured_set
+
+    def core_reset(self):
+        self.done = self.error = self.captured = False
+        self.irq_enable = 0
+
+    def status_bits(self):
+        return (STATUS_DONE * self.done) | (STATUS_ERROR * self.error) | (STATUS_CAPTURED * self.captured)
+
+    def irq(self):
+        return bool((self.done and self.irq_enable & IRQ_DONE)
+                    or (self.error and self.irq_enable & IRQ_ERROR)
+                    or (self.captured and self.irq_enable & IRQ_CAPTURED))

@@ -361,3 +361,32 @@ def test_case_check_detects_a_change(tmp_path):
     lines[1] = f"{int(lines[1], 16) + 1:08x}"
     expect.write_text("\n".join(lines) + "\n")
     assert gen_cases.check(str(tmp_path), 64, ["seg1"]) == ["seg1/expect.hex differs"]
+
+
+def test_captured_sets_only_on_a_completed_capture():
+    flags = acq_model.StatusFlags()
+    flags.step(capture_end="abort", abort=True)
+    flags.step(capture_end="sample_reset")
+    flags.step(capture_end="complete", abort=True)
+    assert not flags.captured
+    assert flags.error
+    flags.step(capture_end="complete")
+    assert flags.captured
+    assert flags.status_bits() & acq_model.STATUS_CAPTURED
+
+
+def test_captured_set_wins_over_clear_and_irq_follows_enable():
+    flags = acq_model.StatusFlags()
+    flags.step(capture_end="complete", status_write=acq_model.STATUS_CAPTURED)
+    assert flags.captured
+    assert not flags.irq()
+    flags.step(irq_enable_write=acq_model.IRQ_CAPTURED)
+    assert flags.irq()
+    flags.step(status_write=acq_model.STATUS_DONE | acq_model.STATUS_ERROR)
+    assert flags.captured
+    flags.step(status_write=acq_model.STATUS_CAPTURED)
+    assert not flags.captured
+    assert not flags.irq()
+    flags.step(capture_end="complete")
+    flags.core_reset()
+    assert not flags.captured and flags.irq_enable == 0
