@@ -16,6 +16,7 @@ model:
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_flag_cases.py --check
 
 # unit tests, the reset release orders and the four-state reset check
 unit:
@@ -40,8 +41,9 @@ early: $(FLOW_BUILD)/place.odb
 logic: $(FLOW_BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) -D stage=scan_stitch --only size,structure,crossings --out build/signoff/logic
 
-# what CI runs on every landing; the flow and the function checks run side by side
-ci: model cases-check xcheck function ci-place
+# what CI runs on every landing; the flow and the function checks run side by side, and the
+# ECO's bench on the patched copy with them
+ci: model cases-check xcheck function eco-bench ci-place
 	$(MAKE) early logic
 
 # small picture of the placed design for the README and the runs record (ImageMagick)
@@ -74,3 +76,4 @@ release:
 
 include flow/handoff.mk
 include flow/unit_map.mk
+include eco/eco.mk

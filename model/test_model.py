@@ -15,6 +15,7 @@ sys.path.insert(0, MODEL_DIR)
 
 import acq_model  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_flag_cases  # noqa: E402
 
 SPEC_TWIDDLE_COS = [127, 121, 103, 75, 39, 0, -39, -75, -103, -121, -127, -121, -103, -75, -39, 0, 39, 75, 103, 121]
 SPEC_TWIDDLE_SIN = [0, 39, 75, 103, 121, 127, 121, 103, 75, 39, 0, -39, -75, -103, -121, -127, -121, -103, -75, -39]
@@ -390,3 +391,33 @@ def test_captured_set_wins_over_clear_and_irq_follows_enable():
     flags.step(capture_end="complete")
     flags.core_reset()
     assert not flags.captured and flags.irq_enable == 0
+
+
+# Flag checkpoints of the bench's CAPTURED runs
+
+def test_committed_flag_cases_match_generator():
+    assert gen_flag_cases.check(gen_flag_cases.DEFAULT_OUT) == []
+
+
+def test_flag_case_check_detects_a_change(tmp_path):
+    gen_flag_cases.generate(str(tmp_path), verbose=False)
+    assert gen_flag_cases.check(str(tmp_path)) == []
+    expect = tmp_path / "same_cycle.hex"
+    lines = expect.read_text().splitlines()
+    lines[2] = f"{int(lines[2], 16) ^ acq_model.STATUS_CAPTURED:08x}"
+    expect.write_text("\n".join(lines) + "\n")
+    (tmp_path / "stray.hex").write_text("00000000\n")
+    (tmp_path / "irq_two_passes.hex").unlink()
+    assert gen_flag_cases.check(str(tmp_path)) == [
+        "captured/irq_two_passes.hex is missing",
+        "captured/same_cycle.hex differs",
+        "captured/stray.hex is not generated",
+    ]
+
+
+def test_same_cycle_landings():
+    rows = dict(gen_flag_cases.expectations(gen_flag_cases.case_same_cycle()))
+    captured = {label: bool(value & acq_model.STATUS_CAPTURED) for label, value in rows.items()}
+    assert captured["STATUS bit 7 written before"] and captured["STATUS bit 7 written same"]
+    assert not captured["STATUS bit 7 written after"]
+    assert not captured["ABORT same"] and captured["ABORT after"]

@@ -1,0 +1,91 @@
+# Release 1.2: the capture-complete interrupt as an ECO on release 1.1's layout
+#
+# The frozen RTL, bench and flow of release 1.1 are left as they are. The patches in eco/
+# apply to a copy of rtl/, tb/ and design.json, and everything the ECO builds goes under
+# ECO_BUILD.
+
+ECO_BUILD ?= build/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/acq_engine_eco.toml
+ECO_SIGNOFF ?= build/signoff
+
+.PHONY: eco-sources eco-function eco-bench
+
+# Patched copy of the sources and its design description
+eco-sources: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/design.json: $(ECO_PATCHES) eco/design.py design.json $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	$(PYTHON) eco/design.py --source $(ECO_SOURCE) --out $@
+
+# Bench of the patched RTL, as CI runs it
+eco-bench: $(ECO_BUILD)/design.json
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD) --only lock,design,bench --out $(ECO_SIGNOFF)/eco_bench
+
+# Bench, mutants and coverage of the patched RTL
+eco-function: $(ECO_BUILD)/design.json
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD) --only lock,design,bench,mutants,coverage --out $(ECO_SIGNOFF)/eco_function
+
+# ECO database
+# Release 1.1's final database (FLOW_BUILD) is copied in as base.odb. eco_apply.py brings the
+# patched synthesis' cones in and routes what changed, writing routed.odb. From there the
+# flow's own hold ECO, GDS and views rules run on the ECO folder, with routed.odb taken as built.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_THREADS := 8
+ECO_FLOW_MAKE := $(MAKE) -f flow/flow.mk FLOW_BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_BUILD)/design.json FLOW_THREADS=$(ECO_THREADS)
+
+.PHONY: eco-synth eco-apply eco-final eco-views
+
+eco-synth: $(ECO_BUILD)/design.json
+	$(ECO_FLOW_MAKE) synth
+
+$(ECO_FLOW)/synth.json: eco-synth
+	@$(YOSYS) -q -p "$(foreach lib,$(SLOW_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_FLOW)/synth.v; write_json $@.new"
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_FLOW)/stamps/eco_apply.sha256: $(ECO_FLOW)/synth.json $(FLOW_BUILD)/final.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/scan_chains.txt $(ECO_FLOW)/synth.json eco/eco_apply.py eco/registers.tsv flow/held_wires.py $(ROUTE_SCRIPTS) $(KIT_VIEWS))
+
+$(ECO_FLOW)/routed.odb: $(ECO_FLOW)/stamps/eco_apply.sha256
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	cp $(FLOW_BUILD)/final.odb $(ECO_FLOW)/base.odb
+	cp $(FLOW_BUILD)/final.def $(ECO_FLOW)/base.def
+	cp $(FLOW_BUILD)/reports/scan_chains.txt $(ECO_FLOW)/base_scan_chains.txt
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_INPUT=base.odb ECO_OUTPUT=routed.odb ECO_NETLIST=$(ECO_FLOW)/synth.json \
+	  $(OPENROAD) -no_init -python -exit eco/eco_apply.py > $(ECO_FLOW)/logs/eco_apply.log 2>&1; status=$$?; \
+	echo "eco_apply: $$(( $$(date +%s) - start )) s" > $(ECO_FLOW)/reports/eco_apply.runtime; \
+	grep "^eco_apply" $(ECO_FLOW)/logs/eco_apply.log | tail -n 20; exit $$status
+
+eco-apply: $(ECO_FLOW)/routed.odb
+
+# Hold ECO, GDS and hand-off views of the ECO database by the flow's own rules
+eco-final: $(ECO_FLOW)/routed.odb
+	$(ECO_FLOW_MAKE) -o $(ECO_FLOW)/routed.odb finish
+
+eco-views: $(ECO_FLOW)/routed.odb
+	$(ECO_FLOW_MAKE) -o $(ECO_FLOW)/routed.odb views
+
+# Own checks on the ECO database, each with its planted bad input. The floorplan check reads
+# release 1.1's floorplan, which the ECO keeps; the grid and its power sources are release
+# 1.1's too, untouched by the ECO.
+ECO_CHECKS := eco-check-floorplan eco-checks-flow eco-xcheck eco-trunk-compare eco-trunk-compare-case
+.PHONY: eco-own-checks eco-check-floorplan eco-checks-flow eco-xcheck $(ECO_CHECKS)
+
+eco-own-checks: eco-views
+	$(MAKE) -k $(ECO_CHECKS)
+
+eco-check-floorplan:
+	$(OPENROAD) -no_init -python -exit flow/check_floorplan.py --floorplan $(FLOW_BUILD)/scan.odb --placed $(ECO_FLOW)/final.odb
+
+eco-checks-flow:
+	$(ECO_FLOW_MAKE) -k -o $(ECO_FLOW)/routed.odb check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case \
+	  trunk-report trunk-report-case route-summary strict-antenna strict-antenna-case
+
+# Four-state reset check on the ECO's final netlist
+eco-xcheck:
+	tests/xcheck/run.sh $(ECO_FLOW)/views/$(DESIGN_TOP).v

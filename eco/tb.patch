@@ -1,0 +1,337 @@
+--- a/design.json
++++ b/design.json
+@@ -78,7 +78,10 @@
+       "+test=reset_core",
+       "+test=reset_sample",
+       "+test=reset_ahb",
+-      "+test=ahb_protocol"
++      "+test=ahb_protocol",
++      "+test=captured_irq",
++      "+test=captured_abort_reset",
++      "+test=captured_same_cycle"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/tb/acq_engine_tb.sv
++++ b/tb/acq_engine_tb.sv
+@@ -50,6 +50,7 @@
+   localparam int DONE          = 4;
+   localparam int ERROR         = 5;
+   localparam int CAPTURE_VALID = 6;
++  localparam int CAPTURED      = 7;
+ 
+   localparam int CAUSE_RANGE   = 1;
+   localparam int CAUSE_BUSY    = 2;
+@@ -285,8 +286,33 @@
+   logic [31:0] file_code   [0:CODE_WORDS-1];
+   logic [31:0] file_lines  [0:31];
+ 
++  // checkpoints of the flag model, tests/cases/captured
++  logic [31:0] flag_expect [0:31];
++  string       flag_case = "";
++  int          flag_count = 0;
++  int          flag_index = 0;
++
+   localparam logic [31:0] NO_LINE = 32'hFFFF_FFFF;
+ 
++  // Trials of captured_same_cycle, in the order of same_cycle.hex. A trial
++  // starts its capture at a phase of clk_ahb and writes a set number of
++  // clk_ahb cycles after the first sample. Phase 5 ns and phase 15 ns put the
++  // write an odd and an even number of clk_core cycles from the capture's
++  // end. We found the counts once with the completion cycle in view. The
++  // STATUS writes land one cycle before, in and one cycle after it, and the
++  // ABORTs, which act one cycle later than a STATUS write of the same timing,
++  // in it and one cycle after it. A change of the bridge or the synchronisers
++  // moves these landings, so the counts must then be found again.
++  localparam real AHB_FIRST_EDGE = 8.9;
++  localparam real PHASE_STEP = 1.09;
++  localparam int LANDINGS = 5;
++
++  string landing_name   [0:LANDINGS-1] = '{"STATUS bit 7 written before", "STATUS bit 7 written same",
++                                           "STATUS bit 7 written after", "ABORT same", "ABORT after"};
++  bit    landing_abort  [0:LANDINGS-1] = '{0, 0, 0, 1, 1};
++  real   landing_phase  [0:LANDINGS-1] = '{5.0, 15.0, 5.0, 5.0, 15.0};
++  int    landing_cycles [0:LANDINGS-1] = '{25006, 25007, 25007, 25006, 25007};
++
+   // Every task and function lives in this class. Class methods are compiled
+   // once each, where module tasks would be copied into every caller.
+   class bench;
+@@ -1303,7 +1329,7 @@
+ 
+       // read-back of every RW register
+       rw_address = '{ADDR_IRQ_ENABLE, ADDR_NCO_WORD, ADDR_CAPTURE, ADDR_SEARCH, ADDR_DETECT, ADDR_TAG};
+-      rw_mask = '{32'h0000_0003, 32'hFFFF_FFFF, 32'h0000_1F07, 32'h01FF_7FFF, 32'h0FFF_0FFF, 32'h0000_003F};
++      rw_mask = '{32'h0000_0007, 32'hFFFF_FFFF, 32'h0000_1F07, 32'h01FF_7FFF, 32'h0FFF_0FFF, 32'h0000_003F};
+       patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+       rw_reset = '{32'h0, 32'h0, 32'h0000_1400, 32'h0, 32'h0102_0100, 32'h0};
+       rw_reset[3] = search_reset_value();
+@@ -1313,7 +1339,7 @@
+           reg_expect(rw_address[k], patterns[p] & rw_mask[k], "read-back: ");
+           reg_expect(rw_address[k], patterns[p] & rw_mask[k], "second read-back: ");
+         end
+-      if (irq) fail("irq high with IRQ_ENABLE set but neither DONE nor ERROR");
++      if (irq) fail("irq high with IRQ_ENABLE set but no flag set");
+       for (int k = 0; k < 6; k++) reg_write(rw_address[k], rw_reset[k]);
+ 
+       // RO registers ignore writes
+@@ -1565,6 +1591,240 @@
+       expect_error_cause(CAUSE_RANGE, {"START with ", what});
+     endtask
+ 
++    // flag checkpoints
++    static task automatic load_flag_case(input string name);
++      string path;
++      path = {"tests/cases/captured/", name, ".hex"};
++      need_file(path);
++      read_lines(path);
++      flag_count = 0;
++      while (flag_count < 32 && file_lines[flag_count] !== NO_LINE) begin
++        flag_expect[flag_count] = file_lines[flag_count];
++        flag_count++;
++      end
++      if (flag_count == 0) fail({path, " has no checkpoints"});
++      flag_case = name;
++      flag_index = 0;
++    endtask
++
++    // Let irq settle through its synchroniser, then compare irq, STATUS and
++    // IRQ_ENABLE with the next line. STATUS stays in status for the caller.
++    static task automatic flag_checkpoint(input string what);
++      logic [31:0] expected;
++      logic [31:0] enable;
++      bit irq_before;
++
++      if (flag_index >= flag_count)
++        fail($sformatf("%s: checkpoint %0d, but %s.hex has %0d", what, flag_index, flag_case, flag_count));
++      expected = flag_expect[flag_index];
++      repeat (8) @(posedge clk_ahb);
++      irq_before = irq;
++      status_read();
++      reg_read(ADDR_IRQ_ENABLE, enable);
++      if ((status & 32'hB0) != (expected & 32'hB0) || enable != ((expected >> 8) & 32'h7)
++          || irq_before != expected[12] || irq != expected[12])
++        fail($sformatf("%s: STATUS 0x%08h, IRQ_ENABLE 0x%0h, irq %0d then %0d; the model has flags 0x%02h, IRQ_ENABLE 0x%0h, irq %0d",
++                       what, status, enable, irq_before, irq, expected & 32'hB0, (expected >> 8) & 32'h7, expected[12]));
++      flag_index++;
++    endtask
++
++    static task automatic flag_case_done();
++      if (flag_index != flag_count)
++        fail($sformatf("%0d of the %0d checkpoints of %s.hex were reached", flag_index, flag_count, flag_case));
++      note($sformatf("%0d checkpoints match %s.hex", flag_count, flag_case));
++    endtask
++
++    static task automatic wait_search(input int slot, input string what);
++      wait_status(32'h1 << SEARCHING, 32'h1 << SEARCHING, slot_pass_us(slot, 1), 0.0, {what, ": no search after the capture"});
++    endtask
++
++    static task automatic expect_state(input logic [31:0] mask, input logic [31:0] value, input string what);
++      if ((status & mask) != value)
++        fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h under mask 0x%08h", what, status, value, mask));
++    endtask
++
++    // A capture completion raises CAPTURED and irq while the search goes on,
++    // in two passes in a row.
++    static task automatic test_captured_irq();
++      load_lanes();
++      load_case(0, "seg1");
++      check_lanes();
++      load_flag_case("irq_two_passes");
++      sink.set_mode(READY_ALWAYS);
++      load_code(0, 0);
++      apply_regs(0);
++
++      reg_write(ADDR_IRQ_ENABLE, 32'h2);
++      flag_checkpoint("before the first START");
++
++      sink.clear();
++      start_capture(0, -1);
++      wait_search(0, "first pass");
++      flag_checkpoint("first search running");
++      expect_state(32'h47, 32'h45, "first search running");
++      finish_pass(0, 1, "first pass", 0);
++      flag_checkpoint("first pass done");
++
++      reg_write(ADDR_IRQ_ENABLE, 32'h6);
++      flag_checkpoint("IRQ_ENABLE[2] set after CAPTURED");
++      reg_write(ADDR_STATUS, 32'h30);
++      flag_checkpoint("STATUS bits 4 and 5 written");
++      reg_write(ADDR_STATUS, 32'h80);
++      flag_checkpoint("STATUS bit 7 written");
++
++      sink.clear();
++      start_capture(0, -1);
++      wait_search(0, "second pass");
++      flag_checkpoint("second search running");
++      expect_state(32'h47, 32'h45, "second search running");
++      finish_pass(0, 1, "second pass", 0);
++      flag_checkpoint("second pass done");
++      reg_write(ADDR_STATUS, 32'h90);
++      flag_checkpoint("DONE and CAPTURED written");
++      flag_case_done();
++    endtask
++
++    // Captures cut by ABORT and rst_sample_n, SEARCH alone, a START over a
++    // set flag, and rst_core_n
++    static task automatic test_captured_abort_reset();
++      load_lanes();
++      load_case(0, "seg1");
++      check_lanes();
++      load_flag_case("abort_and_resets");
++      sink.set_mode(READY_ALWAYS);
++      load_code(0, 0);
++      apply_regs(0);
++      reg_write(ADDR_IRQ_ENABLE, 32'h4);
++
++      // ABORT during the capture
++      sink.clear();
++      start_capture(0, -1);
++      #200_000;
++      status_read();
++      if (!status[CAPTURING]) fail($sformatf("STATUS 0x%08h, expected a capture in progress", status));
++      reg_write(ADDR_CTRL, CTRL_ABORT);
++      wait_status(32'h1, 32'h0, 50.0, 0.0, "pass still busy after ABORT");
++      source.stop();
++      flag_checkpoint("ABORT during the capture");
++      if (status[CAPTURE_VALID] || cause_of(status) != CAUSE_ABORT)
++        fail($sformatf("ABORT during the capture: STATUS 0x%08h, expected cause 5 and CAPTURE_VALID 0", status));
++      reg_write(ADDR_STATUS, 32'h20);
++      flag_checkpoint("ERROR written");
++
++      // rst_sample_n during the capture
++      start_capture(0, -1);
++      #200_000;
++      status_read();
++      if (!status[CAPTURING]) fail($sformatf("STATUS 0x%08h, expected a capture in progress", status));
++      sample_reset_pulse();
++      wait_status(32'h1, 32'h0, 50.0, 0.0, "pass still busy after rst_sample_n");
++      source.stop();
++      flag_checkpoint("rst_sample_n during the capture");
++      if (status[CAPTURE_VALID] || cause_of(status) != CAUSE_SAMPLE)
++        fail($sformatf("rst_sample_n during the capture: STATUS 0x%08h, expected cause 4 and CAPTURE_VALID 0", status));
++      reg_write(ADDR_STATUS, 32'h20);
++      flag_checkpoint("ERROR written after the sample reset");
++      if (sink.count != 0) fail("a result word came out of a cut capture");
++
++      // SEARCH over the stored capture, with CAPTURED cleared before it
++      sink.clear();
++      start_capture(0, -1);
++      finish_pass(0, 1, "START pass", 0);
++      flag_checkpoint("START pass done");
++      reg_write(ADDR_STATUS, 32'h90);
++      flag_checkpoint("DONE and CAPTURED written");
++      sink.clear();
++      reg_write(ADDR_CTRL, CTRL_SEARCH);
++      flag_checkpoint("SEARCH running");
++      expect_state(32'h47, 32'h45, "SEARCH running");
++      finish_pass(0, 0, "SEARCH pass", 0);
++      flag_checkpoint("SEARCH pass done");
++      reg_write(ADDR_STATUS, 32'h10);
++
++      // START leaves CAPTURED set and clears CAPTURE_VALID
++      sink.clear();
++      start_capture(0, -1);
++      finish_pass(0, 1, "second START pass", 0);
++      flag_checkpoint("second START pass done");
++      reg_write(ADDR_STATUS, 32'h10);
++      flag_checkpoint("DONE written");
++      start_capture(0, -1);
++      #100_000;
++      flag_checkpoint("capture of a START with CAPTURED set");
++      expect_state(32'h47, 32'h03, "capture of a START with CAPTURED set");
++
++      core_reset("rst_core_n with CAPTURED set");
++      flag_checkpoint("after rst_core_n");
++      flag_case_done();
++    endtask
++
++    // Start a capture whose first sample goes out at a set phase of clk_ahb,
++    // so that trials with the same phase repeat each other's timing to within
++    // one sample clock step (1.09 ns) and land their writes in the same
++    // clk_core cycle of the capture's end.
++    static task automatic phase_locked_capture(input int slot, input real phase_ns);
++      real next_phase;
++      source.load({"tests/cases/", slot_name[slot], "/samples.hex"});
++      reg_write(ADDR_CTRL, CTRL_START);
++      repeat (16) @(posedge clk_sample);
++      forever begin
++        @(negedge clk_sample);
++        next_phase = $realtime + SAMPLE_PERIOD - AHB_FIRST_EDGE;
++        next_phase = next_phase - AHB_PERIOD * $floor(next_phase / AHB_PERIOD);
++        if (next_phase >= phase_ns && next_phase < phase_ns + PHASE_STEP) break;
++      end
++      #1;
++      source.play(slot_sample_count(slot), -1);
++    endtask
++
++    // A STATUS write or an ABORT placed by clk_ahb cycles from the first
++    // sample of a phase-locked capture
++    static task automatic landing_trial(input int trial);
++      string what;
++      logic [11:0] address;
++      logic [31:0] data;
++
++      what = landing_name[trial];
++      address = landing_abort[trial] ? ADDR_CTRL : ADDR_STATUS;
++      data = landing_abort[trial] ? CTRL_ABORT : 32'h80;
++      sink.clear();
++      phase_locked_capture(0, landing_phase[trial]);
++      repeat (landing_cycles[trial]) @(posedge clk_ahb);
++      #1;
++      op_clear();
++      op_write_word(address, data);
++      ahb_run(1);
++      if (op_error[0]) fail({what, ": write got ERROR"});
++
++      if (landing_abort[trial]) begin
++        wait_status(32'h1, 32'h0, 50.0, 0.0, {what, ": pass still busy after ABORT"});
++        flag_checkpoint(what);
++        if (cause_of(status) != CAUSE_ABORT || status[CAPTURE_VALID] != status[CAPTURED])
++          fail($sformatf("%s: STATUS 0x%08h, expected cause 5 and CAPTURE_VALID equal to CAPTURED", what, status));
++        #2000;
++        if (sink.count != 0) fail({what, ": a result word came out of an aborted pass"});
++      end else begin
++        finish_pass(0, 1, what, 0);
++        flag_checkpoint(what);
++      end
++      reg_write(ADDR_STATUS, 32'hB0);
++      flag_checkpoint({"flags written after ", what});
++    endtask
++
++    // STATUS bit 7 written, and ABORT, around the capture's completion cycle
++    static task automatic test_captured_same_cycle();
++      load_lanes();
++      load_case(0, "seg1");
++      check_lanes();
++      load_flag_case("same_cycle");
++      sink.set_mode(READY_ALWAYS);
++      load_code(0, 0);
++      apply_regs(0);
++      reg_write(ADDR_IRQ_ENABLE, 32'h4);
++      for (int trial = 0; trial < LANDINGS; trial++) landing_trial(trial);
++      flag_case_done();
++    endtask
++
+   endclass
+ 
+   // main
+@@ -1585,6 +1845,9 @@
+       "reset_sample":         watchdog_us = 2500.0;
+       "reset_ahb":            watchdog_us = 1500.0;
+       "ahb_protocol":         watchdog_us = 1500.0;
++      "captured_irq":         watchdog_us = 1700.0;
++      "captured_abort_reset": watchdog_us = 2500.0;
++      "captured_same_cycle":  watchdog_us = 4000.0;
+       default:                watchdog_us = 100.0;
+     endcase
+ 
+@@ -1600,6 +1863,9 @@
+       "reset_sample":         bench::test_reset_sample();
+       "reset_ahb":            bench::test_reset_ahb();
+       "ahb_protocol":         bench::test_ahb_protocol();
++      "captured_irq":         bench::test_captured_irq();
++      "captured_abort_reset": bench::test_captured_abort_reset();
++      "captured_same_cycle":  bench::test_captured_same_cycle();
+       default:                bench::fail({"unknown test ", test_name});
+     endcase
+ 
