@@ -99,3 +99,45 @@ A second reading of the plan against the requirements found the cases below. Eac
      - serious
      - The interface now states that the code memory is undefined after every assertion of rst_core_n and that software loads all 320 words again before the next pass.
      - bench guard that ends a run which starts a pass without a full reload after ``rst_core_n``, in run ``reset_core``; not shown in simulation (see :doc:`verification`, What is not checked)
+
+Release 1.2 adds the capture-complete interrupt as an ECO (:doc:`interface`, STATUS.CAPTURED). The change was reviewed in the same way, from the interface text, the model and the patched RTL, and its cases were worked through cycle by cycle with small simulations of ``acq_regs`` and of the whole block. The review found no fault in the patched RTL. These rows are what it found in the text and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A pass completes and leaves CAPTURED set. A new START, then ``rst_sample_n`` during its capture, gives cause 4 with CAPTURED still 1, while the text said that CAPTURED stays 0.
+     - minor
+     - The text now says that such a capture does not set CAPTURED, which keeps its value.
+     - bench run ``captured_abort_reset``; model tests of ``StatusFlags``
+   * - R3-2
+     - CAPTURED left set from the previous pass reads as the end of the new capture, and with IRQ_ENABLE[2] the interrupt stays high from the START on. A power manager that then switches the front end off leaves the pass in CAPTURING until ABORT.
+     - minor
+     - START does not clear CAPTURED, as the change asks. The interface tells software to clear it before each START and lists the case.
+     - bench run ``captured_irq`` (two passes in a row, cleared in between)
+   * - R3-3
+     - ``rst_sample_n`` just after the front end raises done: the core either sees done through its synchroniser and completes the capture, or sees the front end in reset and ends with cause 4. The text did not say that either outcome may occur.
+     - none
+     - The interface lists the case with both outcomes. The RTL never gives both, because a lost capture needs done to be seen low.
+     - not simulated; reasoned from ``acq_regs``
+   * - R3-4
+     - The power manager stops clk_sample when CAPTURED sets. Nothing said whether the block allows that.
+     - none
+     - The integration notes allow it, with clean stop and start edges. A review simulation stopped the clock in the cycle in which CAPTURED set, and the pass and the next START ran normally.
+     - one review simulation, not in the testbench
+   * - R3-5
+     - A driver written for release 1.1 that writes ones to unused bits (the 1.1 bench writes 0xFFFF_FFFF to IRQ_ENABLE) enables the new interrupt, which then fires at every capture's end.
+     - minor
+     - The interface now says that unused bits must be written 0 and names the difference from release 1.1.
+     - bench run ``ahb_protocol``, whose IRQ_ENABLE read-back now expects 0x7
+   * - R3-6
+     - The same-cycle case places its STATUS and ABORT writes by fixed clk_ahb counts. If the bridge's latency moved by one cycle, the write meant for the completion cycle would land a cycle early and the run would still pass without testing the race.
+     - minor
+     - The bench may not reach inside the design, so an own test runs the same bench run with a probe bound into the register unit and fails unless each write reaches the core in the cycle that its trial names.
+     - bench run ``captured_same_cycle``; ``make eco-landing`` and its shifted case

@@ -188,7 +188,7 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
      - RW
      - word (offset - 0x800) / 4 of the code memory; chip 32i + j is bit j of word i. No reset, and undefined after ``rst_core_n`` (see Resets).
 
-Unused bits read 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR and CAPTURED where its bits 4, 5 and 7 are 1 and changes nothing else. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register.
+Unused bits read 0 and must be written 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR and CAPTURED where its bits 4, 5 and 7 are 1 and changes nothing else. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register.
 
 STATUS.ERROR_CAUSE holds the cause of the latest error:
 
@@ -216,7 +216,7 @@ STATUS.ERROR_CAUSE holds the cause of the latest error:
 
 ERROR sets with each of these, and DONE sets only when a pass completes, after its last marked word has been taken. A completed capture sets CAPTURE_VALID, which stays set until the next START or ``rst_core_n``. The number of captured segments is kept with it. SEARCH over a capture of more segments than SEGMENTS uses its first SEGMENTS segments.
 
-CAPTURED tells software that the samples are in the buffer, so that the RF front end can be switched off while the search runs. It sets in the ``clk_core`` cycle in which a capture completes, the same event that sets CAPTURE_VALID, and the pass goes on with its search. A START therefore sets it once, at the end of its capture. A capture that ends by ABORT, the completion cycle included, or by ``rst_sample_n`` does not set it, and SEARCH never does. Unlike CAPTURE_VALID, it is not cleared by START. It stays set until software writes 1 to STATUS bit 7 or ``rst_core_n`` is asserted. CAPTURED and IRQ_ENABLE[2] came with release 1.2; in release 1.1 both bits read 0 and ignore writes.
+CAPTURED tells software that the samples are in the buffer, so that the RF front end can be switched off while the search runs. It sets in the ``clk_core`` cycle in which a capture completes, the same event that sets CAPTURE_VALID, and the pass goes on with its search. A START therefore sets it once, at the end of its capture. A capture that ends by ABORT, the completion cycle included, or by ``rst_sample_n`` does not set it, and SEARCH never does. Unlike CAPTURE_VALID, it is not cleared by START. It stays set until software writes 1 to STATUS bit 7 or ``rst_core_n`` is asserted, so software clears it before each START, because a CAPTURED left from an earlier pass would look like the end of the new capture. CAPTURED and IRQ_ENABLE[2] came with release 1.2. In release 1.1 both bits read 0 and ignore writes, so a driver written for 1.1 that writes ones to the unused bits of IRQ_ENABLE gets the new interrupt on 1.2.
 
 Result words
 ------------
@@ -276,9 +276,13 @@ Requests that meet
    * - ABORT in the cycle in which the search completes
      - the pass completes and sends its words
    * - ABORT in the cycle in which the capture completes
-     - the abort wins, cause 5, CAPTURE_VALID and CAPTURED stay 0
+     - the abort wins, cause 5, CAPTURE_VALID stays 0 and CAPTURED is not set (it keeps its value)
    * - ``rst_sample_n`` during a capture
-     - cause 4, CAPTURE_VALID and CAPTURED stay 0
+     - cause 4, CAPTURE_VALID stays 0 and CAPTURED is not set
+   * - ``rst_sample_n`` as the capture completes
+     - either outcome: the capture completes (CAPTURE_VALID and CAPTURED set, the search runs), or the pass ends with cause 4 and sets neither
+   * - START while CAPTURED is still set from an earlier pass
+     - CAPTURED stays set through the new capture, so software clears it before START
    * - START while the sample domain is in reset
      - the pass waits in CAPTURING until the front end leaves reset and has seen start low, then captures normally
 
