@@ -89,3 +89,16 @@ eco-checks-flow:
 # Four-state reset check on the ECO's final netlist
 eco-xcheck:
 	tests/xcheck/run.sh $(ECO_FLOW)/views/$(DESIGN_TOP).v
+
+# Landing of the same-cycle writes, seen inside acq_regs by a bound probe
+.PHONY: eco-landing eco-landing-case
+eco-landing: $(ECO_BUILD)/design.json
+	tests/eco/landing/run.sh $(ECO_SOURCE)
+
+# The same run with trial 4's write one clk_ahb cycle late must fail that trial alone
+eco-landing-case: $(ECO_BUILD)/design.json
+	@tests/eco/landing/run.sh --shift 4 $(ECO_SOURCE) > $(ECO_BUILD)/landing_shift.log 2>&1; status=$$?; \
+	grep "^landing: \(trial\|PASS\|FAIL\)" $(ECO_BUILD)/landing_shift.log; \
+	if [ $$status -ne 0 ] && grep -qx "landing: FAIL, trial 4 (ABORT after)" $(ECO_BUILD)/landing_shift.log; then \
+	  echo "eco-landing-case: trial 4 shifted by one clk_ahb cycle fails the landing check, the other trials pass"; \
+	else echo "eco-landing-case: the landing check did not single out the shifted trial 4"; exit 1; fi

@@ -22,7 +22,7 @@
  
    localparam int CAUSE_RANGE   = 1;
    localparam int CAUSE_BUSY    = 2;
-@@ -285,8 +286,33 @@
+@@ -285,8 +286,39 @@
    logic [31:0] file_code   [0:CODE_WORDS-1];
    logic [31:0] file_lines  [0:31];
  
@@ -42,21 +42,27 @@
 +  // STATUS writes land one cycle before, in and one cycle after it, and the
 +  // ABORTs, which act one cycle later than a STATUS write of the same timing,
 +  // in it and one cycle after it. A change of the bridge or the synchronisers
-+  // moves these landings, so the counts must then be found again.
++  // moves these landings, so the counts must then be found again. The last
++  // trial repeats ABORT in the completion cycle with CAPTURED left set by the
++  // trial before it. Each trial prints its landing_offset, the intended
++  // clk_core cycle from the completion cycle, for tests/eco/landing.
 +  localparam real AHB_FIRST_EDGE = 8.9;
 +  localparam real PHASE_STEP = 1.09;
-+  localparam int LANDINGS = 5;
++  localparam int LANDINGS = 6;
 +
-+  string landing_name   [0:LANDINGS-1] = '{"STATUS bit 7 written before", "STATUS bit 7 written same",
-+                                           "STATUS bit 7 written after", "ABORT same", "ABORT after"};
-+  bit    landing_abort  [0:LANDINGS-1] = '{0, 0, 0, 1, 1};
-+  real   landing_phase  [0:LANDINGS-1] = '{5.0, 15.0, 5.0, 5.0, 15.0};
-+  int    landing_cycles [0:LANDINGS-1] = '{25006, 25007, 25007, 25006, 25007};
++  string       landing_name   [0:LANDINGS-1] = '{"STATUS bit 7 written before", "STATUS bit 7 written same",
++                                                 "STATUS bit 7 written after", "ABORT same", "ABORT after",
++                                                 "ABORT same, CAPTURED set"};
++  bit          landing_abort  [0:LANDINGS-1] = '{0, 0, 0, 1, 1, 1};
++  int          landing_offset [0:LANDINGS-1] = '{-1, 0, 1, 0, 1, 0};
++  real         landing_phase  [0:LANDINGS-1] = '{5.0, 15.0, 5.0, 5.0, 15.0, 5.0};
++  int          landing_cycles [0:LANDINGS-1] = '{25006, 25007, 25007, 25006, 25007, 25006};
++  logic [31:0] landing_clear  [0:LANDINGS-1] = '{32'hB0, 32'hB0, 32'hB0, 32'hB0, 32'h30, 32'hB0};
 +
    // Every task and function lives in this class. Class methods are compiled
    // once each, where module tasks would be copied into every caller.
    class bench;
-@@ -1303,7 +1329,7 @@
+@@ -1303,7 +1335,7 @@
  
        // read-back of every RW register
        rw_address = '{ADDR_IRQ_ENABLE, ADDR_NCO_WORD, ADDR_CAPTURE, ADDR_SEARCH, ADDR_DETECT, ADDR_TAG};
@@ -65,7 +71,7 @@
        patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
        rw_reset = '{32'h0, 32'h0, 32'h0000_1400, 32'h0, 32'h0102_0100, 32'h0};
        rw_reset[3] = search_reset_value();
-@@ -1313,7 +1339,7 @@
+@@ -1313,7 +1345,7 @@
            reg_expect(rw_address[k], patterns[p] & rw_mask[k], "read-back: ");
            reg_expect(rw_address[k], patterns[p] & rw_mask[k], "second read-back: ");
          end
@@ -74,7 +80,7 @@
        for (int k = 0; k < 6; k++) reg_write(rw_address[k], rw_reset[k]);
  
        // RO registers ignore writes
-@@ -1565,6 +1591,240 @@
+@@ -1565,6 +1597,249 @@
        expect_error_cause(CAUSE_RANGE, {"START with ", what});
      endtask
  
@@ -171,8 +177,29 @@
 +      flag_case_done();
 +    endtask
 +
-+    // Captures cut by ABORT and rst_sample_n, SEARCH alone, a START over a
-+    // set flag, and rst_core_n
++    // A capture cut by ABORT or rst_sample_n ends the pass with its cause and
++    // without CAPTURE_VALID, and changes no other STATUS bit but ERROR.
++    static task automatic cut_capture(input bit sample_reset, input string what);
++      logic [31:0] cause;
++      cause = sample_reset ? CAUSE_SAMPLE : CAUSE_ABORT;
++      start_capture(0, -1);
++      #200_000;
++      flag_checkpoint({what, ", capture running"});
++      expect_state(32'h47, 32'h03, {what, ", capture running"});
++
++      if (sample_reset) sample_reset_pulse();
++      else reg_write(ADDR_CTRL, CTRL_ABORT);
++      wait_status(32'h1, 32'h0, 50.0, 0.0, {what, ": pass still busy"});
++      source.stop();
++      flag_checkpoint(what);
++      expect_state(32'h77F, (cause << 8) | (32'h1 << ERROR), what);
++
++      reg_write(ADDR_STATUS, 32'h20);
++      flag_checkpoint({"ERROR written after ", what});
++    endtask
++
++    // Captures cut by ABORT and rst_sample_n with CAPTURED clear and set,
++    // SEARCH alone, a START over a set flag, and rst_core_n
 +    static task automatic test_captured_abort_reset();
 +      load_lanes();
 +      load_case(0, "seg1");
@@ -183,34 +210,10 @@
 +      apply_regs(0);
 +      reg_write(ADDR_IRQ_ENABLE, 32'h4);
 +
-+      // ABORT during the capture
++      // cuts with CAPTURED clear
 +      sink.clear();
-+      start_capture(0, -1);
-+      #200_000;
-+      status_read();
-+      if (!status[CAPTURING]) fail($sformatf("STATUS 0x%08h, expected a capture in progress", status));
-+      reg_write(ADDR_CTRL, CTRL_ABORT);
-+      wait_status(32'h1, 32'h0, 50.0, 0.0, "pass still busy after ABORT");
-+      source.stop();
-+      flag_checkpoint("ABORT during the capture");
-+      if (status[CAPTURE_VALID] || cause_of(status) != CAUSE_ABORT)
-+        fail($sformatf("ABORT during the capture: STATUS 0x%08h, expected cause 5 and CAPTURE_VALID 0", status));
-+      reg_write(ADDR_STATUS, 32'h20);
-+      flag_checkpoint("ERROR written");
-+
-+      // rst_sample_n during the capture
-+      start_capture(0, -1);
-+      #200_000;
-+      status_read();
-+      if (!status[CAPTURING]) fail($sformatf("STATUS 0x%08h, expected a capture in progress", status));
-+      sample_reset_pulse();
-+      wait_status(32'h1, 32'h0, 50.0, 0.0, "pass still busy after rst_sample_n");
-+      source.stop();
-+      flag_checkpoint("rst_sample_n during the capture");
-+      if (status[CAPTURE_VALID] || cause_of(status) != CAUSE_SAMPLE)
-+        fail($sformatf("rst_sample_n during the capture: STATUS 0x%08h, expected cause 4 and CAPTURE_VALID 0", status));
-+      reg_write(ADDR_STATUS, 32'h20);
-+      flag_checkpoint("ERROR written after the sample reset");
++      cut_capture(0, "ABORT during the capture");
++      cut_capture(1, "rst_sample_n during the capture");
 +      if (sink.count != 0) fail("a result word came out of a cut capture");
 +
 +      // SEARCH over the stored capture, with CAPTURED cleared before it
@@ -228,18 +231,20 @@
 +      flag_checkpoint("SEARCH pass done");
 +      reg_write(ADDR_STATUS, 32'h10);
 +
-+      // START leaves CAPTURED set and clears CAPTURE_VALID
++      // START leaves CAPTURED set and clears CAPTURE_VALID, and cuts keep it
 +      sink.clear();
 +      start_capture(0, -1);
 +      finish_pass(0, 1, "second START pass", 0);
 +      flag_checkpoint("second START pass done");
 +      reg_write(ADDR_STATUS, 32'h10);
 +      flag_checkpoint("DONE written");
++      sink.clear();
++      cut_capture(0, "ABORT during a capture, CAPTURED set");
++      cut_capture(1, "rst_sample_n during a capture, CAPTURED set");
++      if (sink.count != 0) fail("a result word came out of a cut capture");
++
 +      start_capture(0, -1);
 +      #100_000;
-+      flag_checkpoint("capture of a START with CAPTURED set");
-+      expect_state(32'h47, 32'h03, "capture of a START with CAPTURED set");
-+
 +      core_reset("rst_core_n with CAPTURED set");
 +      flag_checkpoint("after rst_core_n");
 +      flag_case_done();
@@ -266,17 +271,21 @@
 +
 +    // A STATUS write or an ABORT placed by clk_ahb cycles from the first
 +    // sample of a phase-locked capture
-+    static task automatic landing_trial(input int trial);
++    static task automatic landing_trial(input int trial, input int shift);
 +      string what;
++      string write_name;
 +      logic [11:0] address;
 +      logic [31:0] data;
 +
 +      what = landing_name[trial];
++      write_name = landing_abort[trial] ? "ABORT" : "STATUS bit 7";
 +      address = landing_abort[trial] ? ADDR_CTRL : ADDR_STATUS;
 +      data = landing_abort[trial] ? CTRL_ABORT : 32'h80;
++      note($sformatf("landing trial %0d, %s: %s at cycle offset %0d", trial, what, write_name, landing_offset[trial]));
++      if (shift != 0) note($sformatf("landing trial %0d: clk_ahb count shifted by %0d", trial, shift));
 +      sink.clear();
 +      phase_locked_capture(0, landing_phase[trial]);
-+      repeat (landing_cycles[trial]) @(posedge clk_ahb);
++      repeat (landing_cycles[trial] + shift) @(posedge clk_ahb);
 +      #1;
 +      op_clear();
 +      op_write_word(address, data);
@@ -286,20 +295,26 @@
 +      if (landing_abort[trial]) begin
 +        wait_status(32'h1, 32'h0, 50.0, 0.0, {what, ": pass still busy after ABORT"});
 +        flag_checkpoint(what);
-+        if (cause_of(status) != CAUSE_ABORT || status[CAPTURE_VALID] != status[CAPTURED])
-+          fail($sformatf("%s: STATUS 0x%08h, expected cause 5 and CAPTURE_VALID equal to CAPTURED", what, status));
++        if (cause_of(status) != CAUSE_ABORT || status[CAPTURE_VALID] != (landing_offset[trial] > 0))
++          fail($sformatf("%s: STATUS 0x%08h, expected cause 5 and CAPTURE_VALID %0d", what, status, landing_offset[trial] > 0));
 +        #2000;
 +        if (sink.count != 0) fail({what, ": a result word came out of an aborted pass"});
 +      end else begin
 +        finish_pass(0, 1, what, 0);
 +        flag_checkpoint(what);
 +      end
-+      reg_write(ADDR_STATUS, 32'hB0);
++      reg_write(ADDR_STATUS, landing_clear[trial]);
 +      flag_checkpoint({"flags written after ", what});
 +    endtask
 +
-+    // STATUS bit 7 written, and ABORT, around the capture's completion cycle
++    // STATUS bit 7 written, and ABORT, around the capture's completion cycle.
++    // +landing_shift moves the write of trial +landing_shift_trial by that
++    // many clk_ahb cycles, for the landing check's planted case.
 +    static task automatic test_captured_same_cycle();
++      int shift_trial = 0;
++      int shift = 0;
++      void'($value$plusargs("landing_shift_trial=%d", shift_trial));
++      void'($value$plusargs("landing_shift=%d", shift));
 +      load_lanes();
 +      load_case(0, "seg1");
 +      check_lanes();
@@ -308,24 +323,24 @@
 +      load_code(0, 0);
 +      apply_regs(0);
 +      reg_write(ADDR_IRQ_ENABLE, 32'h4);
-+      for (int trial = 0; trial < LANDINGS; trial++) landing_trial(trial);
++      for (int trial = 0; trial < LANDINGS; trial++) landing_trial(trial, trial == shift_trial ? shift : 0);
 +      flag_case_done();
 +    endtask
 +
    endclass
  
    // main
-@@ -1585,6 +1845,9 @@
+@@ -1585,6 +1860,9 @@
        "reset_sample":         watchdog_us = 2500.0;
        "reset_ahb":            watchdog_us = 1500.0;
        "ahb_protocol":         watchdog_us = 1500.0;
 +      "captured_irq":         watchdog_us = 1700.0;
-+      "captured_abort_reset": watchdog_us = 2500.0;
-+      "captured_same_cycle":  watchdog_us = 4000.0;
++      "captured_abort_reset": watchdog_us = 3100.0;
++      "captured_same_cycle":  watchdog_us = 4800.0;
        default:                watchdog_us = 100.0;
      endcase
  
-@@ -1600,6 +1863,9 @@
+@@ -1600,6 +1878,9 @@
        "reset_sample":         bench::test_reset_sample();
        "reset_ahb":            bench::test_reset_ahb();
        "ahb_protocol":         bench::test_ahb_protocol();

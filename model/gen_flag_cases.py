@@ -65,18 +65,23 @@ def case_irq_two_passes():
     ]
 
 
+def cut_capture(end, label):
+    """A capture cut by ABORT or rst_sample_n, then ERROR written."""
+    return [
+        checkpoint(f"{label}, capture running"),
+        step(capture_end=end, abort=end == "abort"),
+        checkpoint(label),
+        step(status_write=ERROR),
+        checkpoint(f"ERROR written after {label}"),
+    ]
+
+
 def case_abort_and_resets():
-    """Captures cut by ABORT and rst_sample_n, SEARCH alone, START over a set flag and rst_core_n."""
+    """Captures cut with CAPTURED clear and set, SEARCH alone, START over a set flag and rst_core_n."""
     return [
         step(irq_enable_write=model.IRQ_CAPTURED),
-        step(capture_end="abort", abort=True),
-        checkpoint("ABORT during the capture"),
-        step(status_write=ERROR),
-        checkpoint("ERROR written"),
-        step(capture_end="sample_reset"),
-        checkpoint("rst_sample_n during the capture"),
-        step(status_write=ERROR),
-        checkpoint("ERROR written after the sample reset"),
+        *cut_capture("abort", "ABORT during the capture"),
+        *cut_capture("sample_reset", "rst_sample_n during the capture"),
         *completed_start(),
         checkpoint("START pass done"),
         step(status_write=DONE | CAPTURED),
@@ -89,7 +94,8 @@ def case_abort_and_resets():
         checkpoint("second START pass done"),
         step(status_write=DONE),
         checkpoint("DONE written"),
-        checkpoint("capture of a START with CAPTURED set"),
+        *cut_capture("abort", "ABORT during a capture, CAPTURED set"),
+        *cut_capture("sample_reset", "rst_sample_n during a capture, CAPTURED set"),
         core_reset(),
         checkpoint("after rst_core_n"),
     ]
@@ -106,24 +112,30 @@ def w1c_trial(landing):
         "after": [complete, write],
     }[landing]
     return events + [step(pass_done=True), checkpoint(f"STATUS bit 7 written {landing}"),
-                     step(status_write=FLAG_BITS), checkpoint(f"flags written after {landing}")]
+                     step(status_write=FLAG_BITS), checkpoint(f"flags written after STATUS bit 7 written {landing}")]
 
 
-def abort_trial(landing):
+def abort_trial(landing, label=None, clear=FLAG_BITS):
+    label = label or f"ABORT {landing}"
     events = {
         "same": [step(capture_end="complete", abort=True)],
         "after": [step(capture_end="complete"), step(abort=True)],
     }[landing]
-    return events + [checkpoint(f"ABORT {landing}"), step(status_write=FLAG_BITS), checkpoint(f"flags written after ABORT {landing}")]
+    return events + [checkpoint(label), step(status_write=clear), checkpoint(f"flags written after {label}")]
 
 
 def case_same_cycle():
-    """STATUS writes and ABORTs swept over the completion cycle, in the bench's trial order."""
+    """STATUS writes and ABORTs swept over the completion cycle, in the bench's trial order.
+
+    ABORT after leaves CAPTURED set for the last trial, ABORT in the completion
+    cycle over a set flag.
+    """
     events = [step(irq_enable_write=model.IRQ_CAPTURED)]
     for landing in ("before", "same", "after"):
         events += w1c_trial(landing)
-    for landing in ("same", "after"):
-        events += abort_trial(landing)
+    events += abort_trial("same")
+    events += abort_trial("after", clear=DONE | ERROR)
+    events += abort_trial("same", label="ABORT same, CAPTURED set")
     return events
 
 

@@ -421,3 +421,13 @@ def test_same_cycle_landings():
     assert captured["STATUS bit 7 written before"] and captured["STATUS bit 7 written same"]
     assert not captured["STATUS bit 7 written after"]
     assert not captured["ABORT same"] and captured["ABORT after"]
+    assert captured["ABORT same, CAPTURED set"]
+
+
+def test_cuts_keep_a_set_flag():
+    rows = dict(gen_flag_cases.expectations(gen_flag_cases.case_abort_and_resets()))
+    for cut in ("ABORT during a capture, CAPTURED set", "rst_sample_n during a capture, CAPTURED set"):
+        assert rows[cut] == rows[f"{cut}, capture running"] | acq_model.STATUS_ERROR
+        assert rows[cut] & acq_model.STATUS_CAPTURED and rows[cut] & (1 << 12)
+    for cut in ("ABORT during the capture", "rst_sample_n during the capture"):
+        assert not rows[cut] & acq_model.STATUS_CAPTURED
