@@ -57,23 +57,35 @@ own-checks: model cases-check unit xcheck
 	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case trunk-report trunk-report-case \
 	  power-sources route-summary strict-antenna strict-antenna-case
 
-# From a clean checkout to GDS and the hand-off views, then the whole sign-off and the own checks.
-# The own checks run beside the sign-off (they take two or three cores, the sign-off the rest);
-# both always run, and the target fails when either does.
+# From a clean checkout to GDS and the hand-off views, then the whole sign-off and the own checks,
+# for release 1.1 and for the ECO of release 1.2 on its final database. Release 1.1's sign-off
+# and own checks start as soon as its layout is built, beside the ECO flow; the ECO's follow it.
+# Each sign-off takes six jobs and each set of own checks two or three cores. Everything always
+# runs, and the target fails when any part does.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_PAIR_JOBS ?= 6
+ECO_SIGNOFF_CONFIG := signoff/acq_engine_eco.toml
 signoff:
 	$(MAKE) -f flow/flow.mk views
 	@mkdir -p build
 	@{ $(MAKE) -k own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; echo $$? > build/signoff.status; wait
-	@tail -n 30 build/own_checks.log
-	@echo "own checks exit $$(cat build/own_checks.status) (log build/own_checks.log), signoff exit $$(cat build/signoff.status)"
-	@[ "$$(cat build/own_checks.status)" = 0 ] && [ "$$(cat build/signoff.status)" = 0 ]
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1; \
+	  echo $$? > build/signoff.status; } & \
+	{ if $(MAKE) eco-views > build/eco_flow.log 2>&1; then \
+	    { $(MAKE) -k eco-own-checks > build/eco_own_checks.log 2>&1; echo $$? > build/eco_own_checks.status; } & \
+	    signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --out build/signoff/eco > build/signoff_eco.log 2>&1; \
+	    echo $$? > build/eco_signoff.status; wait; \
+	  else echo "ECO flow failed (build/eco_flow.log)"; echo 1 > build/eco_own_checks.status; echo 1 > build/eco_signoff.status; fi; } & \
+	wait
+	@tail -n 3 build/signoff_full.log build/signoff_eco.log build/eco_flow.log
+	@for part in own_checks signoff eco_own_checks eco_signoff; do echo "$$part exit $$(cat build/$$part.status)"; done
+	@for part in own_checks signoff eco_own_checks eco_signoff; do [ "$$(cat build/$$part.status)" = 0 ] || exit 1; done
 
 # The release bars on the built layout: nothing may be open
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
+include eco/eco.mk
 include flow/handoff.mk
 include flow/unit_map.mk
-include eco/eco.mk
+include eco/checks.mk

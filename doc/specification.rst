@@ -522,3 +522,12 @@ Verification
 The reference model (``model/``) computes every step above from the samples and the code, and writes the expected registers and result words for the testbench's cases. The self-checking testbench (``tb/``) drives the ports only, compares against those files, and covers the reset and ordering cases of :doc:`interface` and each serious row of :doc:`design_review`. One of its runs is a sustained workload that measures BLOCK_CYCLES and gives the activity for power.
 
 The layout is checked by the sign-off command and by the project's own scripts (:doc:`verification` lists them with their figures). Among the own scripts, the trunk report (``flow/trunk_report.py``) walks every clock from its port through the cells that pass it on and lists each trunk net segment by segment. Every segment must lie on Metal4 or Metal5 at 0.40 um or more. Only the via stacks down to the net's own cell pins, and the pads that land them within 0.3 um of the pin, may sit below Metal4. The report does not measure spacing between shapes. Instead it prints each trunk net's non-default rule and fails on a trunk net that lacks the trunk rule (``constraints/grade.tcl``, 0.40 um wide and 0.42 um apart on Metal4 and Metal5), since the router keeps that spacing only for nets that carry the rule. Each segment off the rule is listed with a class (a jog near a pin of the net, a wire on a net that antenna repair rerouted, or other) and its distance to the nearest pin of the net. The classes only sort the listing, and every such segment counts.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 adds the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], see :doc:`interface`) to the released layout of 1.1 as an ECO. The RTL, the testbench and the flow of release 1.1 stay as they are, so ``make`` still rebuilds release 1.1's database. The change lives in ``eco/``: ``rtl.patch`` and ``tb.patch`` apply to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco/src``, and ``eco_apply.py`` changes release 1.1's final database. The ECO has a sign-off configuration of its own, ``signoff/acq_engine_eco.toml``, with the same limits.
+
+The patched copy is synthesised by release 1.1's own script. In that netlist we look for the registers that are new (the two flops behind CAPTURED and IRQ_ENABLE[2]) and for the registers whose input cone reads a new one. These are ``irq_level`` and bits 2 and 7 of the AHB read data register, and ``eco/registers.tsv`` lists them, so that the script stops if the synthesis finds any other. Their D cones, from the outputs of registers, macros and ports, are copied into the database as new cells, and every register keeps its name. The old cones lose their loads and are removed cell by cell as far as nothing else reads them, with their antenna diodes.
+
+The new flops are the scan twins of what synthesis chose. They take their clock, reset and scan enable from the nearest flop of the same clock and reset on a leaf clock net, so they become new sinks of existing leaf nets and no trunk gains a pin. Each is stitched into the link of a clk_core chain that passes nearest to it, which leaves every chain's first and last flop as they were. Every cell of release 1.1 is locked, the fill is taken out, and detailed placement puts the new cells on free sites near the registers unit. A new cell may not lie under a clock wire or via below Metal4, since the router must leave those in place, so each such crossing becomes a placement blockage until none is left. Slew and capacitance are repaired with every other cell and net marked as not to be touched. Only the new nets, the nets that gained or lost a pin and the nets whose lower wires cross a new cell are routed again, with every other wire held as in the hold ECO of release 1.1, the clock trunks included. The flow's own hold ECO, fill, GDS and views then run on the result.

@@ -68,6 +68,31 @@ Each run is selected by ``+test=NAME``. The times are those of the sign-off benc
      - 1.0 ms
      - 1.2 s
 
+Release 1.2 adds three runs, which come with the ECO's patch to the bench (``eco/tb.patch``) and run only on the patched copy. Their expected STATUS flags, IRQ_ENABLE and ``irq`` at every checkpoint come from the model's ``StatusFlags`` through ``model/gen_flag_cases.py``, which writes ``tests/cases/captured/``. The patch also changes the IRQ_ENABLE read-back of ``ahb_protocol`` to three bits. On release 1.1's RTL the three runs and ``ahb_protocol`` fail (11 of 15 runs pass), and on the patched RTL all 15 pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 9 9
+
+   * - run
+     - checks
+     - simulated
+     - wall
+   * - captured_irq
+     - CAPTURED set at the end of a seg1 capture while the search still runs, ``irq`` low while IRQ_ENABLE[2] is 0 and rising when it is written after the set, a W1C of bits 4 and 5 that leaves CAPTURED set, the W1C of bit 7 and the fall of ``irq``, and a second pass that sets it again after the clear.
+     - 1.1 ms
+     - 1.1 s
+   * - captured_abort_reset
+     - Captures cut by ABORT and by ``rst_sample_n``, first with CAPTURED clear and then with it set from the pass before: the flag must keep its value, CAPTURE_VALID must be 0 and ERROR must carry cause 5 or 4 with no other STATUS change. START with CAPTURED set leaves it set, ``rst_core_n`` during a capture clears CAPTURED and IRQ_ENABLE, and SEARCH over the stored capture never sets it.
+     - 1.7 ms
+     - 1.6 s
+   * - captured_same_cycle
+     - STATUS bit 7 writes and ABORTs timed to reach the core one cycle before, in, and one cycle after the cycle in which a capture completes, one trial each, the last with CAPTURED already set. A set wins over a clear in the same cycle, and an ABORT in the completion cycle wins over the capture. The write times are counted in clk_ahb cycles from a sample edge at a known clk_ahb phase. ``make eco-landing`` runs the same run with a probe bound into ``acq_regs`` and fails unless each write reaches the core in the cycle that its trial names (six trials), and ``make eco-landing-case`` shifts one trial by a clk_ahb cycle, which must fail that trial alone.
+     - 2.7 ms
+     - 1.6 s
+
+With the patched RTL, ``make eco-function`` (bench, coverage and mutants of the ECO configuration) passed with 98.66% of lines and 97.97% of branches covered and 29 of 30 mutants and 20 of 20 in control logic caught. The survivor is mutant 3 again. No mutant of the draw fell on the new set and clear lines of CAPTURED, so their test rests on four faults planted by hand in copies of the patched RTL: a clear that wins over the set, a completion that wins over ABORT, START clearing CAPTURED and SEARCH setting it. Each failed at least one of the new runs, and an ABORT that clears a set CAPTURED fails two.
+
 Running the bench
 -----------------
 

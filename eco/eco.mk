@@ -63,6 +63,12 @@ $(ECO_FLOW)/routed.odb: $(ECO_FLOW)/stamps/eco_apply.sha256
 
 eco-apply: $(ECO_FLOW)/routed.odb
 
+# The hand-off set follows release 1.2; make handoff HANDOFF_SOURCE=$(FLOW_BUILD) writes release 1.1's
+HANDOFF_SOURCE ?= $(ECO_FLOW)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds &: $(ECO_FLOW)/routed.odb
+	$(ECO_FLOW_MAKE) -o $(ECO_FLOW)/routed.odb finish
+
 # Hold ECO, GDS and hand-off views of the ECO database by the flow's own rules
 eco-final: $(ECO_FLOW)/routed.odb
 	$(ECO_FLOW_MAKE) -o $(ECO_FLOW)/routed.odb finish
@@ -73,7 +79,7 @@ eco-views: $(ECO_FLOW)/routed.odb
 # Own checks on the ECO database, each with its planted bad input. The floorplan check reads
 # release 1.1's floorplan, which the ECO keeps; the grid and its power sources are release
 # 1.1's too, untouched by the ECO.
-ECO_CHECKS := eco-check-floorplan eco-checks-flow eco-xcheck eco-trunk-compare eco-trunk-compare-case
+ECO_CHECKS := eco-check-floorplan eco-checks-flow eco-xcheck eco-trunk-compare eco-trunk-compare-case eco-landing eco-landing-case
 .PHONY: eco-own-checks eco-check-floorplan eco-checks-flow eco-xcheck $(ECO_CHECKS)
 
 eco-own-checks: eco-views

@@ -1,10 +1,11 @@
 # acq_engine hand-off set for chip integration, from the final database
 #
-# Every view is written from one copy of $(FLOW_BUILD)/final.odb in $(HANDOFF), so the set
+# Every view is written from one copy of $(HANDOFF_SOURCE)/final.odb in $(HANDOFF), so the set
 # stays whole when a new run replaces the final database halfway. Each step is a target of
 # its own with its log and its time in $(HANDOFF)/logs.
 
 HANDOFF ?= build/handoff
+HANDOFF_SOURCE ?= $(FLOW_BUILD)
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CASES := $(HANDOFF)/cases
@@ -51,10 +52,10 @@ handoff-grade: $(HANDOFF)/grade.tcl
 handoff-trunks: $(HANDOFF)/trunk_report.txt
 
 # Database and GDS, copied as the flow wrote them
-$(HANDOFF_TOP).odb: $(FLOW_BUILD)/final.odb
+$(HANDOFF_TOP).odb: $(HANDOFF_SOURCE)/final.odb
 	$(call handoff_step,handoff-database,cp $< $@)
 
-$(HANDOFF_TOP).gds: $(FLOW_BUILD)/final.gds
+$(HANDOFF_TOP).gds: $(HANDOFF_SOURCE)/final.gds
 	$(call handoff_step,handoff-gds,cp $< $@)
 
 $(HANDOFF)/grade.tcl: constraints/grade.tcl
