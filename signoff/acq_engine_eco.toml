@@ -69,7 +69,46 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement; functional mode holds scan_en low"
 
 # Release 1.1's final database is the start. The ECO adds cells and takes the old input cones
-# of the three changed registers away; everything else stays where it was.
+# of the three changed registers away; everything else stays where it was. The cells in except
+# are those that eco/eco_apply.py swept (its report's "removed" lines, antenna diodes aside),
+# and the two new flops, which are new sinks of the leaf net clknet_4_1__leaf_clk_core_free_1_output.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
+except = [
+  "_45243_", "_45244_", "_45247_", "_45250_", "_45252_", "_45255_",
+  "_45256_", "_45257_", "_45258_", "_45260_", "_45262_", "_45263_",
+  "_45385_", "_45387_", "_45390_", "_45392_", "_45394_", "_45395_",
+  "_45398_", "_45399_", "_45400_", "_45401_", "_45404_", "_45406_",
+  "_45409_", "_45410_", "_45418_", "_45420_", "_45421_", "_62756_",
+  "_62757_", "_62758_", "place14186", "place14190", "place14216", "place14379",
+  "u_regs.captured_flag$_DFFE_PN0P_", "u_regs.irq_enable[2]$_DFFE_PN0P_",
+]
+reason = "the patch replaces the input cones of irq_level and of response_rdata bits 2 and 7, whose old cells read nothing else and were removed, and adds the flops of STATUS[7] CAPTURED and IRQ_ENABLE[2] as new sinks on an existing leaf clock net"
+
+# The ECO's own targets
+# The patched synthesis puts 244 cells in the input cones of the five registers that change,
+# and two of them are new flops, so the ECO must add 246 cells. We allow a tenth more for the
+# buffers and antenna diodes that repair and the hold ECO may add, 271 in all. Each added cell
+# brings its own nets and those whose lower wires it crosses, which are routed again; four nets
+# an added cell bounds that at 1,084. Nothing of release 1.1 may move or change size, and only
+# the 36 swept cells may go.
+[[goal]]
+figure = "cells_added"
+max = 271
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1084
+
+[[goal]]
+figure = "cells_removed"
+max = 36
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
