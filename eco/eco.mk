@@ -78,7 +78,9 @@ eco-views: $(ECO_FLOW)/routed.odb
 
 # Own checks on the ECO database, each with its planted bad input. The floorplan check reads
 # release 1.1's floorplan, which the ECO keeps; the grid and its power sources are release
-# 1.1's too, untouched by the ECO.
+# 1.1's too, untouched by the ECO. The route summary reads the global and detailed routing
+# stages of a whole flow, which the ECO does not have: eco_apply.py stops on any router
+# violation left, and sign-off's routing and antenna checks judge the ECO database.
 ECO_CHECKS := eco-check-floorplan eco-checks-flow eco-xcheck eco-trunk-compare eco-trunk-compare-case eco-landing eco-landing-case
 .PHONY: eco-own-checks eco-check-floorplan eco-checks-flow eco-xcheck $(ECO_CHECKS)
 
@@ -90,7 +92,7 @@ eco-check-floorplan:
 
 eco-checks-flow:
 	$(ECO_FLOW_MAKE) -k -o $(ECO_FLOW)/routed.odb check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case \
-	  trunk-report trunk-report-case route-summary strict-antenna strict-antenna-case
+	  trunk-report trunk-report-case strict-antenna strict-antenna-case
 
 # Four-state reset check on the ECO's final netlist
 eco-xcheck:
@@ -108,3 +110,10 @@ eco-landing-case: $(ECO_BUILD)/design.json
 	if [ $$status -ne 0 ] && grep -qx "landing: FAIL, trial 4 (ABORT after)" $(ECO_BUILD)/landing_shift.log; then \
 	  echo "eco-landing-case: trial 4 shifted by one clk_ahb cycle fails the landing check, the other trials pass"; \
 	else echo "eco-landing-case: the landing check did not single out the shifted trial 4"; exit 1; fi
+
+# Picture of the new cells for the run record (ImageMagick); selections need the GUI, offscreen
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/final.odb eco/eco_image.tcl
+	FLOW_BUILD=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit eco/eco_image.tcl \
+	  > $(ECO_FLOW)/logs/eco_image.log 2>&1 || { tail $(ECO_FLOW)/logs/eco_image.log; exit 1; }
+	convert $(ECO_FLOW)/eco_cells.png -resize 800x -colors 32 PNG8:runs/13_eco_cells.png
