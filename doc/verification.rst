@@ -138,6 +138,11 @@ Clock gating
 
 Six runs power up in the six release orders of the three resets, with the resets asserted from time zero, and stay idle and then serve bus traffic. One run loads the code memory and runs two searches, and requires the accumulate gate to open on each of the 1,023 bins and every checked gate to open at least once. Three runs pull ``rst_core_n`` low in mid-search while the accumulate or hold gate is open, for 47.3 ns, 1 us and 3.1 ns, and require every gate to be closed four cycles after the release. The script also builds a copy of the RTL in which the bin reader's ``accumulate`` register has no reset, which is the change of the surviving mutant 3 (see Mutants), and requires the power-up run and the three mid-search reset runs to fail by a check. With the RTL of commit 7103836 (unchanged since 075d2bc) all ten runs passed and the four planted-fault runs failed as required, in 59 s on 4 cores. The pin gates of buffers 1 to 4 are only seen closed, since a one-segment capture never reaches those buffers, and ABORT, a reset during the capture and ``scan_en`` are not exercised here.
 
+Results of run 13 (the ECO of release 1.2)
+-------------------------------------------
+
+Run 13 rebuilt release 1.1 and made the ECO of release 1.2 on its final database (:doc:`../runs/13_eco`). The ECO's configuration, ``signoff/acq_engine_eco.toml``, ran whole with ``--record`` and ended SIGNOFF PASS with 30 checks passed and rebuilt, levels, faults and record not applicable. Its bench, coverage, mutants and gatesim ran on the patched RTL (15 runs, 98.66% of lines and 97.97% of branches, 29 of 30 and 20 of 20 mutants, survivor mutant 3), equivalence proved the ECO's netlist equal to the patched RTL's synthesis, and frozen passed against release 1.1's final database with the 36 swept cells and the two new clock sinks excepted. ``make -k eco-own-checks`` passed, every check rejecting its planted input. Run 13 is not a release run.
+
 Results of release 1.1 (run 12)
 -------------------------------
 

@@ -129,12 +129,21 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean
      - 54.16%, 51,192 placed cells; insertion 2.234 ns, skew 0.491 ns; 0 trunk segments off the rule; all 20 chain ends nearest their pins
+   * - 13
+     - 075d2bc (RTL) with eco/rtl.patch, 8470978 (flow), 2926743 (ECO)
+     - release 1.1 rebuilt, then the capture-complete interrupt as an ECO on its final database; ECO sign-off SIGNOFF PASS, own checks passed, ``make handoff`` and its read-back passed; not a release run
+     - +0.163
+     - 0
+     - +0.053
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean
+     - 247 cells added, 36 removed, none moved, 861 nets rerouted; 51,402 placed cells; insertion 2.235 ns, skew 0.493 ns; 457 trunk nets identical to release 1.1's
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
 The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 12. A later RTL change needs a reason from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. It holds run 12's figures, written by a whole sign-off with ``--record`` on run 12's build from a checkout at commit 9291ade (SIGNOFF PASS, :doc:`12_scan_ends`, Recording run).
+``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. It holds run 12's figures, written by a whole sign-off with ``--record`` on run 12's build from a checkout at commit 9291ade (SIGNOFF PASS, :doc:`12_scan_ends`, Recording run), and under the name ``acq_engine_eco`` the ECO's figures of run 13, written by its whole sign-off with ``--record`` (SIGNOFF PASS, :doc:`13_eco`).
 
 Records:
 
@@ -149,4 +158,5 @@ Records:
 - :doc:`09_trunks_first` (runs 9 and 10)
 - :doc:`11_release` (run 11, release 1.0)
 - :doc:`12_scan_ends` (run 12, release 1.1)
+- :doc:`13_eco` (run 13, the ECO of release 1.2)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)

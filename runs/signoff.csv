@@ -13,3 +13,17 @@ acq_engine,setup_slack_ns,0.201163
 acq_engine,synth_cells,46067
 acq_engine,timed_endpoints,28066
 acq_engine,wire_length_um,2.24025e+06
+acq_engine_eco,bench_block_cycles,20524
+acq_engine_eco,cell_area_um2,844750
+acq_engine_eco,core_area_um2,5.11783e+06
+acq_engine_eco,die_area_um2,5.21931e+06
+acq_engine_eco,excepted_endpoints,520
+acq_engine_eco,exceptions,24
+acq_engine_eco,hold_slack_ns,0.052808
+acq_engine_eco,max_delays_ns,121.09
+acq_engine_eco,period_ns,10
+acq_engine_eco,power_mw,5.88416
+acq_engine_eco,setup_slack_ns,0.163482
+acq_engine_eco,synth_cells,46156
+acq_engine_eco,timed_endpoints,28078
+acq_engine_eco,wire_length_um,2.25543e+06

@@ -1,40 +1,45 @@
 # Larvikite-ACQ
 
-Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. The block, `acq_engine`, is one flat level of about 51,000 cells and eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
+Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. From release 1.2 it also raises an interrupt when a capture completes, so that the receiver can switch its RF front end off for the search. The block, `acq_engine`, is one flat level of about 51,000 cells and eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
 
 ![acq_engine after routing (run 12, release 1.1)](runs/routed.png)
 
-Release 1.1 is signed off. Run 12 built the block from a clean checkout with `make signoff`, which runs the flow from RTL to the routed database, a hold ECO and the GDS, then the whole sign-off and the project's own checks. The whole sign-off ended SIGNOFF PASS, every own check passed, and `signoff run signoff/acq_engine.toml --release` ended SIGNOFF PASS with nothing open ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and a hold ECO on the routed database meets hold at every corner without touching a clock net. Release 1.1 differs from release 1.0 (run 11) in the scan chains, which now start and end at the flops nearest their scan pins.
+Release 1.1 is signed off. Run 12 built the block from a clean checkout with `make signoff`, which runs the flow from RTL to the routed database, a hold ECO and the GDS, then the whole sign-off and the project's own checks. The whole sign-off ended SIGNOFF PASS, every own check passed, and `signoff run signoff/acq_engine.toml --release` ended SIGNOFF PASS with nothing open ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and a hold ECO on the routed database meets hold at every corner without touching a clock net.
+
+Release 1.2 adds the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database, with release 1.1's RTL, bench and flow left as they are ([doc/specification.rst](doc/specification.rst), ECO of release 1.2). On run 13, a rebuild of release 1.1 followed by the ECO, the ECO's own sign-off configuration (`signoff/acq_engine_eco.toml`, same limits, with a [frozen] table against release 1.1's final database and the ECO's own targets) ended SIGNOFF PASS, its own checks passed, and the hand-off set built from the ECO database passed its read-back ([runs/13_eco.rst](runs/13_eco.rst)). Release 1.2's release run, from a clean checkout, has not been made yet, so release 1.1 is the signed-off release.
 
 ## RTL freeze
 
-The RTL is frozen at commit 075d2bc, after the detector's exclusion rules were corrected (doc/design_review.rst, R2-1 and R2-2). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL is frozen at commit 075d2bc, after the detector's exclusion rules were corrected (doc/design_review.rst, R2-1 and R2-2). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. Release 1.2's change is a patch in `eco/` (`eco/rtl.patch`, `acq_regs` only), which make applies to a copy.
 
 ## Targets and results
 
-The figures come from the RTL of commit 075d2bc, frozen, and from run 12, the release run of 1.1, whose flow scripts are those of commit 8470978 ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's, on run 12's final database. Its release run compared its figures with `runs/signoff.csv`, which run 10 had recorded, and found them all within bounds. A later whole sign-off on the same build, run from commit 9291ade with `--record`, ended SIGNOFF PASS and wrote run 12's figures to `runs/signoff.csv` ([runs/12_scan_ends.rst](runs/12_scan_ends.rst), Recording run).
+The table follows release 1.2 as run 13 built it: release 1.1 (RTL of commit 075d2bc, frozen, flow of commit 8470978), rebuilt with run 12's figures, and the ECO of commit 2926743 on its final database ([runs/13_eco.rst](runs/13_eco.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's on the ECO's final database, which ended SIGNOFF PASS. Run 13 is not a release run, and the base column gives release 1.1's figures (run 12) where they differ. `runs/signoff.csv` holds both releases' recorded figures.
 
-| target | limit | measured | status |
-|---|---|---|---|
-| block throughput (bench_block_cycles) | at most 21,500 cycles | 20,524 | met (bench) |
-| full-period search | under 70 ms | 336 blocks x 20,524 cycles = 69.0 ms, computed | met by calculation |
-| cells | about 30,000 planned; sign-off size 60,000 | 37,073 logic cells and 8,994 ABC buffers at synthesis, 6,243 flops, 26 clock gates; 51,192 placed cells and 8 macros in the final database, fill aside | over the plan, see the specification |
-| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1), 51.96% at the floorplan, 54.16% in the final database | met |
-| die area (goal) | at most 5,225,000 um2 | 5,219,310 um2 | met |
-| setup, every mode and corner | no negative slack | +0.201 ns at the slow corner (func, clk_core) | met |
-| hold, every mode and corner | no negative slack | +0.219 ns slow, +0.143 ns typical, +0.053 ns fast | met |
-| slew, capacitance, fanout | the Liberty and SDC limits | none over, every mode and corner | met |
-| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.234 ns, 0.491 ns (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's `clock_skew_ns`, which counts differently (doc/specification.rst, Core clock insertion delay and skew), 0.639 ns (clk_sample) | met (own check) |
-| static IR drop | at most 3% per rail | 0.08% on VDD and 0.09% on VSS, with sources only at the 456 assumed TopMetal2 crossings of each rail | met |
-| power | recorded | 5.87 mW at the typical corner, averaged over the bench's workload run, capture included | recorded |
-| trunk segments off Metal4/Metal5 or below double width | zero | 0 (pin jog 0, antenna 0, other 0), every one of the 457 trunk nets with the trunk rule | met (own check) |
-| DRC | clean | clean on every deck, the six extra decks included (whole sign-off); the release run leaves the extra decks out, as it does for over 10,000 cells | met |
-| LVS | clean | matched, with the SRAMs as the kit's black boxes | met |
-| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) passed with no marker | met |
-| router violations, overflow | zero | 0, 0 in the router; sign-off's routing check passed | met |
-| scan | ten chains, shift through each | 10 chains (eight of 745 or 746 flops on clk_core, 177 on clk_sample, 100 on clk_ahb); the shift passed through all ten on the final netlist, and each chain starts and ends at the flop nearest its pin (`flow/scan_ends.py`) | met (own check) |
-| line and branch coverage | 90% each | 98.7%, 98.0% | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
+| target | limit | release 1.2 (run 13) | release 1.1 (run 12) | status |
+|---|---|---|---|---|
+| block throughput (bench_block_cycles) | at most 21,500 cycles | 20,524 | 20,524 | met (bench) |
+| full-period search | under 70 ms | 336 blocks x 20,524 cycles = 69.0 ms, computed | same | met by calculation |
+| cells | about 30,000 planned; sign-off size 60,000 | 37,163 logic cells and 8,993 ABC buffers in the patched synthesis, 6,245 flops, 26 clock gates; 51,402 placed cells and 8 macros, fill aside | 37,073 and 8,994 at synthesis, 6,243 flops; 51,192 placed cells | over the plan, see the specification |
+| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1), unchanged by the ECO | 51.96% at the floorplan, 54.16% in the final database | met |
+| die area (goal) | at most 5,225,000 um2 | 5,219,310 um2 | same | met |
+| setup, every mode and corner | no negative slack | +0.163 ns at the slow corner (func, clk_core) | +0.201 ns | met |
+| hold, every mode and corner | no negative slack | +0.219 ns slow, +0.143 ns typical, +0.053 ns fast | +0.219, +0.143, +0.053 ns | met |
+| slew, capacitance, fanout | the Liberty and SDC limits | none over, every mode and corner | same | met |
+| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.235 ns, 0.493 ns over 5,978 sinks (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's `clock_latency_ns`, which counts differently (doc/specification.rst, Core clock insertion delay and skew), 2.014 ns | 2.234 ns, 0.491 ns over 5,976 sinks | met (own check) |
+| static IR drop | at most 3% per rail | 0.08% on VDD and 0.09% on VSS, with sources only at the 456 assumed TopMetal2 crossings of each rail | same | met |
+| power | recorded | 5.88 mW at the typical corner, averaged over the bench's workload run, capture included | 5.87 mW | recorded |
+| trunk segments off Metal4/Metal5 or below double width | zero | 0, every one of the 457 trunk nets with the trunk rule, and every trunk net's rule, driver, pins and wires identical to release 1.1's (`eco/trunk_compare.py`) | 0 | met (own check) |
+| DRC | clean | clean on every deck, the six extra decks included | same | met |
+| LVS | clean | matched, with the SRAMs as the kit's black boxes | same | met |
+| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) passed with no marker | same | met |
+| router violations, overflow | zero | 0 in the ECO's routing and in the hold ECO; sign-off's routing check passed | 0, 0 | met |
+| scan | ten chains, shift through each | 10 chains (chain 7 with 748 flops, the others as before); the shift passed through all ten on the ECO's final netlist, and each chain starts and ends at the flop nearest its pin | chain 7 with 746 flops | met (own check) |
+| line and branch coverage | 90% each | 98.66%, 97.97% (patched RTL) | 98.7%, 98.0% | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (patched RTL) | same | met |
+| ECO: frozen against release 1.1 | outline, pins, pin order, placement, clock tree unchanged but for what the patch replaces | 36 swept cells and 2 new sinks on one leaf clock net, as listed; nothing moved or resized | | met (sign-off) |
+| ECO: cells added, nets rerouted (own targets) | at most 271 and 1,084 | 247, 861 | | met (sign-off goals) |
+| ECO: equivalence | the final netlist equal to the patched RTL's synthesis | proved register by register, with `scan_en` at 0 | | met (sign-off) |
 
 Runs 6 to 8 each ran the whole sign-off to its verdict line, and run 8 ended SIGNOFF OPEN with one hold miss of 0.6 ps and 461 trunk segments off Metal4 and Metal5 ([runs/runs.rst](runs/runs.rst)). Runs 9 and 10 changed detailed routing and added the hold ECO as a stage ([runs/09_trunks_first.rst](runs/09_trunks_first.rst)). The trunks are routed alone with Metal4 as the lowest routing layer, so that each reaches its pins by a via stack, and are held as obstructions while the other nets are routed. The hold ECO repairs hold from extracted parasitics at the slow and then the fast corner and reroutes only the nets it touches, with every other net held. Run 10's sign-off failed only on a stale row of `signoff/pending`, which was then removed. Run 11 is the release run of 1.0 from a clean checkout. Run 12, the release run of 1.1, stitches each scan chain from the flop nearest its scan_in pin to the one nearest its scan_out pin ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)).
 
@@ -44,9 +49,9 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
     make -j3 ci
 
-It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 78fc53a, the flow and documents of release 1.1, in 7 minutes 55 seconds.
+It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the ECO's bench (`make eco-bench`: the patches in `eco/` applied to a copy, then `signoff run signoff/acq_engine_eco.toml --only lock,design,bench`), the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 5410ef6 in 13 minutes 12 seconds, with a whole sign-off running beside it on the same machine (7 minutes 55 seconds on commit 78fc53a, before the ECO's bench, on an idle machine).
 
-`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` and the project's own checks, and fails if either fails. On run 12 it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests (the reset release orders and the clock gating among them), and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there.
+`make signoff` builds from a clean checkout to release 1.1's routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then the ECO of release 1.2 on that database (`build/eco/flow/`). It runs the whole `signoff run signoff/acq_engine.toml` and release 1.1's own checks as soon as release 1.1's layout is built, beside the ECO flow, and then `signoff run signoff/acq_engine_eco.toml` and the ECO's own checks (`make eco-own-checks`), each sign-off at six jobs. It fails if any of the four fails. It has not yet been run in this form from a clean checkout; run 13 ran its parts one by one. On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests (the reset release orders and the clock gating among them), and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there. The ECO's own checks run the same checks on the ECO's final database (the route summary aside, since the ECO has no whole routing flow), the four-state check on the patched RTL, the comparison of every trunk net's wires, rule, driver and pins with release 1.1's (`eco/trunk_compare.py`), and the landing check of the same-cycle bench trials (`make eco-landing`), each with its planted bad input.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs the design off. The misses it reports stand in `signoff/pending` with their figures, next to the misses of the own checks.
 
@@ -54,9 +59,11 @@ Other targets: `make place` (the flow to placement, each stage rerun only when i
 
 ## Hand-off
 
-`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the final database, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. Its steps took 7 minutes on two threads on run 12, beside sign-off. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, routes a small chip-level netlist to every pin of the LEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
+`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the ECO's final database (release 1.2), and `make handoff HANDOFF_SOURCE=build/flow` from release 1.1's, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. Its steps took 7 minutes on two threads on run 12, beside sign-off. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, routes a small chip-level netlist to every pin of the LEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
 
 ## Release
+
+Release 1.2 is not released yet. Its base is release 1.1 (commit 8470978, run 12), and its ECO (commit 2926743 and later) ended SIGNOFF PASS with `signoff/acq_engine_eco.toml` on run 13, whose own checks and hand-off read-back passed too. Run 13 was not built from a clean checkout, and `make signoff` in its new form, `make handoff` and `signoff run signoff/acq_engine_eco.toml --release` from a clean checkout are still to be run for release 1.2. The ECO's own weaknesses are listed in [runs/13_eco.rst](runs/13_eco.rst): half of the cells it adds are synthesis buffers copied with the cones, its new cells are spread along the lines between the registers they connect, and `scan_out` is unknown after reset in the final netlists of both releases, which the four-state check shows when it is run on them.
 
 Release 1.1 is commit 8470978, signed off on run 12 ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). From a clean checkout, `make signoff` built the layout and ran the whole sign-off, which ended SIGNOFF PASS with the lock compared, and the own checks, which all passed. The checkout started at commit d1c1b60 and was fast-forwarded to 8470978 during detailed routing. That commit changes only a case script of the own checks, which no flow stage reads. `make handoff` and `make handoff-readback` then built the hand-off set, whose manifest names 8470978 for each file, and read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. Every figure in the table above is run 12's. Release 1.0 was commit f907563, signed off on run 11 ([runs/11_release.rst](runs/11_release.rst)).
 
@@ -77,5 +84,6 @@ Nothing is open against the limits. Some weaknesses stay, each listed where it a
 | tests/ | generated cases, bad inputs for the project's own checks, unit tests, four-state check, scan shift |
 | constraints/ | `func.sdc`, `shift.sdc` and the grade script `grade.tcl` |
 | flow/ | OpenROAD and Yosys stages under make, floorplan, pin and power-source scripts in Python on OpenDB, the own checks |
-| signoff/ | sign-off configuration, the locked limits, the generated power sources and the pending list |
+| eco/ | release 1.2's ECO: the RTL and bench patches applied to a copy, the script that changes release 1.1's final database, the changed registers' list, the ECO's own checks |
+| signoff/ | sign-off configurations of release 1.1 and of the ECO, the locked limits, the generated power sources and the pending list |
 | runs/ | table of runs, a record of each run that decided something, pictures and worst paths |
