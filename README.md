@@ -49,7 +49,7 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
     make -j3 ci
 
-It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the ECO's bench (`make eco-bench`: the patches in `eco/` applied to a copy, then `signoff run signoff/acq_engine_eco.toml --only lock,design,bench`), the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 5410ef6 in 13 minutes 12 seconds, with a whole sign-off running beside it on the same machine (7 minutes 55 seconds on commit 78fc53a, before the ECO's bench, on an idle machine).
+It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the ECO's bench (`make eco-bench`: the patches in `eco/` applied to a copy, then `signoff run signoff/acq_engine_eco.toml --only lock,design,bench`), the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 4b642c1 in 8 minutes 52 seconds, and on commit 5410ef6 in 13 minutes 12 seconds with a whole sign-off running beside it on the same machine.
 
 `make signoff` builds from a clean checkout to release 1.1's routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then the ECO of release 1.2 on that database (`build/eco/flow/`). It runs the whole `signoff run signoff/acq_engine.toml` and release 1.1's own checks as soon as release 1.1's layout is built, beside the ECO flow, and then `signoff run signoff/acq_engine_eco.toml` and the ECO's own checks (`make eco-own-checks`), each sign-off at six jobs. It fails if any of the four fails. It has not yet been run in this form from a clean checkout; run 13 ran its parts one by one. On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests (the reset release orders and the clock gating among them), and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there. The ECO's own checks run the same checks on the ECO's final database (the route summary aside, since the ECO has no whole routing flow), the four-state check on the patched RTL, the comparison of every trunk net's wires, rule, driver and pins with release 1.1's (`eco/trunk_compare.py`), and the landing check of the same-cycle bench trials (`make eco-landing`), each with its planted bad input.
 
