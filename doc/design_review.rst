@@ -124,13 +124,13 @@ Release 1.2 adds the capture-complete interrupt as an ECO (:doc:`interface`, STA
    * - R3-3
      - ``rst_sample_n`` just after the front end raises done: the core either sees done through its synchroniser and completes the capture, or sees the front end in reset and ends with cause 4. The text did not say that either outcome may occur.
      - none
-     - The interface lists the case with both outcomes. The RTL never gives both, because a lost capture needs done to be seen low.
-     - not simulated; reasoned from ``acq_regs``
+     - The interface lists the case with both outcomes. No pass gives both, because a lost capture needs done to be seen low.
+     - bench run ``captured_sample_race`` (both outcomes seen over ten points, never mixed in one pass)
    * - R3-4
      - The power manager stops clk_sample when CAPTURED sets. Nothing said whether the block allows that.
      - none
      - The integration notes allow it, with clean stop and start edges. A review simulation stopped the clock in the cycle in which CAPTURED set, and the pass and the next START ran normally.
-     - one review simulation, not in the testbench
+     - bench run ``captured_clock_stop`` (clock held from the STATUS read that shows CAPTURED)
    * - R3-5
      - A driver written for release 1.1 that writes ones to unused bits (the 1.1 bench writes 0xFFFF_FFFF to IRQ_ENABLE) enables the new interrupt, which then fires at every capture's end.
      - minor

@@ -244,6 +244,8 @@ Interrupt
 
 ``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2])``, seen through a synchroniser into ``clk_ahb``. It rises about three ``clk_ahb`` cycles after the flag sets, or after the write that sets the enable while the flag is already set. It falls about three ``clk_ahb`` cycles after the write that clears the bit or the enable. It is low while ``rst_ahb_n`` is asserted, and falls about three ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
 
+A flag that is cleared within a cycle or two of its set (a STATUS write of 1 that reaches the core just after the capture completes, for example) gives an ``irq`` pulse of one ``clk_ahb`` cycle or none, depending on the phase of the clocks. For CAPTURED, CAPTURE_VALID still shows that the capture completed.
+
 Requests that meet
 ------------------
 

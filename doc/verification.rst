@@ -68,7 +68,9 @@ Each run is selected by ``+test=NAME``. The times are those of the sign-off benc
      - 1.0 ms
      - 1.2 s
 
-Release 1.2 adds three runs, which come with the ECO's patch to the bench (``eco/tb.patch``) and run only on the patched copy. Their expected STATUS flags, IRQ_ENABLE and ``irq`` at every checkpoint come from the model's ``StatusFlags`` through ``model/gen_flag_cases.py``, which writes ``tests/cases/captured/``. The patch also changes the IRQ_ENABLE read-back of ``ahb_protocol`` to three bits. On release 1.1's RTL the three runs and ``ahb_protocol`` fail (11 of 15 runs pass), and on the patched RTL all 15 pass.
+Release 1.2 adds five runs, which come with the ECO's patch to the bench (``eco/tb.patch``) and run only on the patched copy. Their expected STATUS flags, IRQ_ENABLE and ``irq`` at every checkpoint come from the model's ``StatusFlags`` through ``model/gen_flag_cases.py``, which writes ``tests/cases/captured/``. Where a race allows two outcomes, the generator writes a checkpoint for each, and a later checkpoint that would depend on the outcome is an error. The patch also changes the IRQ_ENABLE read-back of ``ahb_protocol`` to three bits. With the first three runs, the bench check passed 11 of its 15 items on release 1.1's RTL (the three runs and ``ahb_protocol`` failed) and all 15 on the patched RTL. With all five, it passes 11 of 17 on release 1.1's RTL, the five runs and ``ahb_protocol`` failing, and 17 of 17 on the patched RTL.
+
+The five runs also carry an ``irq`` monitor (``tb/acq_irq_monitor.sv``, added by the patch). It follows the flags and enables that the bus shows, from STATUS reads and from writes of STATUS and IRQ_ENABLE, and checks ``irq`` in every clk_ahb cycle. ``irq`` may change only on a rising edge of clk_ahb or with ``rst_ahb_n``. It may fall only within three cycles of a write that clears a flag or an enable, or of a reset. It must be high from three cycles after a transfer that shows an enabled flag set, and low while IRQ_ENABLE is 0 or after a STATUS read that shows no enabled flag. The three cycles count from the end of the transfer, so measured from the flag's own change the monitor allows five or six.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +92,43 @@ Release 1.2 adds three runs, which come with the ECO's patch to the bench (``eco
      - STATUS bit 7 writes and ABORTs timed to reach the core one cycle before, in, and one cycle after the cycle in which a capture completes, one trial each, the last with CAPTURED already set. A set wins over a clear in the same cycle, and an ABORT in the completion cycle wins over the capture. The write times are counted in clk_ahb cycles from a sample edge at a known clk_ahb phase. ``make eco-landing`` runs the same run with a probe bound into ``acq_regs`` and fails unless each write reaches the core in the cycle that its trial names (six trials), and ``make eco-landing-case`` shifts one trial by a clk_ahb cycle, which must fail that trial alone.
      - 2.7 ms
      - 1.6 s
+   * - captured_sample_race
+     - ``rst_sample_n`` asserted at ten points around the completion of a capture, from 0.5 ns after the third to the seventh rising edge of clk_sample after the last sample, four of them within 10 ns after the fifth, where the front end finishes the capture. Each point must give one of the two outcomes that :doc:`interface` allows: a completed pass (DONE, CAPTURE_VALID and CAPTURED set, results equal to the case) or cause 4 with DONE, CAPTURE_VALID and CAPTURED clear and no result word. The run fails if the sweep gives one outcome only. It gave ``LLLLLCCCCC`` (L lost, C completed), both outcomes within the 10 ns after the fifth edge.
+     - 5.2 ms
+     - 2.6 s
+   * - captured_clock_stop
+     - clk_sample held low once STATUS shows CAPTURED, on whole clock phases, until the search has completed with the results of the case and no clk_sample edge in between. Then the flags are cleared, the clock runs again, and a second pass must complete and set CAPTURED again.
+     - 1.1 ms
+     - 0.7 s
 
 With the patched RTL, ``make eco-function`` (bench, coverage and mutants of the ECO configuration) passed with 98.66% of lines and 97.97% of branches covered and 29 of 30 mutants and 20 of 20 in control logic caught. The survivor is mutant 3 again. No mutant of the draw fell on the new set and clear lines of CAPTURED, so their test rests on four faults planted by hand in copies of the patched RTL: a clear that wins over the set, a completion that wins over ABORT, START clearing CAPTURED and SEARCH setting it. Each failed at least one of the new runs, and an ABORT that clears a set CAPTURED fails two.
+
+The last two runs and the ``irq`` monitor came after release 1.2's release run (commit 5df64b1), which ran the first three. With all five, ``signoff run signoff/acq_engine_eco.toml --only lock,design,bench,coverage,mutants,gatesim -j 3`` passed on run 13's ECO build (whose routed and final databases release 1.2's run reproduced byte for byte) with the new patch applied: 17 of 17 bench items, 24 of 24 gatesim items, 98.66% of lines and 97.97% of branches, and 29 of 30 and 20 of 20 mutants with mutant 3 surviving, the same figures as with three. The runs took 34.4 s of simulation together on a loaded machine, against the 40 s that ``design.json`` allows, and about 20 s on a quiet one. Each new check was seen to fail on a fault planted in a scratch copy of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - planted fault
+     - first failure
+   * - CAPTURED set in the first cycle the core sees done, the capture completing only if done is still seen a cycle later
+     - ``captured_sample_race``: STATUS 0x4a0 after the point 6.5 ns past the fifth edge is neither outcome
+   * - the front end finishes the capture two clk_sample cycles later
+     - ``captured_sample_race``: the sweep gave one outcome only (``LLLLLLLLLL``)
+   * - ``irq`` three clk_ahb cycles late
+     - monitor: ``irq`` fell with no write that clears a flag or an enable, in four runs
+   * - ``irq`` low for two cycles, three cycles after each rise
+     - monitor: the same, in all five runs
+   * - ``irq`` rising three cycles late and falling on time
+     - monitor: ``irq`` low with an enabled flag read set (``captured_irq``)
+   * - CAPTURED driving ``irq`` whatever IRQ_ENABLE[2] holds
+     - monitor: ``irq`` high through a STATUS read with no enabled flag set
+   * - ``irq`` taken from the core without the synchroniser
+     - monitor: ``irq`` changed between clk_ahb edges
+   * - the search waiting for the front end to drop done, which needs clk_sample
+     - ``captured_clock_stop``: the pass with clk_sample held did not end
+   * - CAPTURED set only on the first capture after ``rst_core_n``
+     - ``captured_clock_stop``: no CAPTURED in the second pass
 
 Running the bench
 -----------------
@@ -416,5 +453,7 @@ What is not checked
 - Clock gating beyond the search datapath. The clock gating unit test checks the seventeen gates of the search datapath, but not the front end's gate on ``clk_sample``, nor any gate in test mode, and the power figure comes from the workload run alone.
 - The four-state reset check (``tests/xcheck``) sees the ports only, so a register without a reset that no port reads while idle (such as the planted unreset ``accumulate`` of the clock gating test) does not show in it. Up to commit 8470978 it ran only with the clocks running for 100 ns with the resets high before asserting them, and those edges could clear such a register before the check began. Later commits also run it with the resets low from time zero.
 - ``scan_out`` after reset in the final netlists. Each ``scan_out`` pin is the output of its chain's last flop, and where that flop has no reset the pin stays unknown after reset in a four-state simulation. Run on the final netlists of release 1.1 and of the ECO (``make eco-xcheck-netlist``), the four-state check fails on ``scan_out`` alone, in 1,245 samples of each run, in both. It is therefore not among the own checks of ``make signoff``, which run it on the RTL, where the pins are tied. Chip integration must not read ``scan_out`` in functional mode before the chains have been shifted.
-- Release 1.2: ``rst_sample_n`` as a capture completes, whose two outcomes :doc:`interface` allows, is not tried, and ``irq`` is not watched for glitches between the bench's checkpoints. A stopped clk_sample after CAPTURED is not in the bench (:doc:`design_review`, R3-4).
+- Release 1.2's ``irq`` monitor sees a late rise after a flag that the design sets only when a STATUS read follows soon, it accepts any dip within three cycles of a write that clears a flag or an enable, and it runs only in the five ``captured_*`` runs. A trial with it in all twelve runs passed, but the committed bench does not do that.
+- The ``rst_sample_n`` sweep is placed from the fifth clk_sample edge after the last sample, which a simulation found once. The run fails if a change moves the completion out of the sweep, because it then sees one outcome only.
+- clk_sample is stopped a few hundred nanoseconds after CAPTURED sets, when the polling sees it, and not in the cycle in which it sets. START while the clock is held is not tried, and :doc:`interface` does not say what it does.
 

@@ -7,6 +7,7 @@ compares the committed files with a fresh generation.
 """
 
 import argparse
+import copy
 import filecmp
 import os
 import sys
@@ -35,6 +36,11 @@ def core_reset():
 
 def checkpoint(label):
     return ("check", label)
+
+
+def either(first_label, first_events, second_label, second_events):
+    """A race with two allowed outcomes: a checkpoint after each, the first written first."""
+    return ("either", ((first_label, first_events), (second_label, second_events)))
 
 
 def completed_start():
@@ -139,10 +145,44 @@ def case_same_cycle():
     return events
 
 
+def case_sample_race(points=10):
+    """rst_sample_n swept over the end of a capture, flags cleared before each START."""
+    events = [step(irq_enable_write=model.IRQ_CAPTURED), checkpoint("before the sweep")]
+    for point in range(points):
+        events += [
+            step(status_write=FLAG_BITS),
+            either(f"point {point}, capture completed", completed_start(),
+                   f"point {point}, capture lost", [step(capture_end="sample_reset")]),
+        ]
+    return events
+
+
+def case_clock_stop():
+    """clk_sample held from CAPTURED to the end of the first pass, then a second pass."""
+    return [
+        step(irq_enable_write=model.IRQ_CAPTURED),
+        checkpoint("before the first START"),
+        step(capture_end="complete"),
+        checkpoint("clk_sample held"),
+        step(pass_done=True),
+        checkpoint("first pass done"),
+        step(status_write=DONE | CAPTURED),
+        checkpoint("DONE and CAPTURED written"),
+        step(capture_end="complete"),
+        checkpoint("second search running"),
+        step(pass_done=True),
+        checkpoint("second pass done"),
+        step(status_write=DONE | CAPTURED),
+        checkpoint("DONE and CAPTURED written after the second pass"),
+    ]
+
+
 CASES = {
     "irq_two_passes": case_irq_two_passes,
     "abort_and_resets": case_abort_and_resets,
     "same_cycle": case_same_cycle,
+    "sample_race": case_sample_race,
+    "clock_stop": case_clock_stop,
 }
 
 
@@ -152,17 +192,35 @@ def checkpoint_value(flags):
     return (int(flags.irq()) << 12) | (flags.irq_enable << 8) | flags.status_bits()
 
 
-def expectations(events):
-    """Checkpoint labels and values of one case."""
-    flags = model.StatusFlags()
+def expectations(events, states=None):
+    """Checkpoint labels and values of one case.
+
+    After a race the case goes on from each of its outcomes, and a later
+    checkpoint must not depend on which one occurred.
+    """
+    states = states if states is not None else [model.StatusFlags()]
     rows = []
     for kind, argument in events:
         if kind == "step":
-            flags.step(**argument)
+            for flags in states:
+                flags.step(**argument)
         elif kind == "core_reset":
-            flags.core_reset()
+            for flags in states:
+                flags.core_reset()
+        elif kind == "either":
+            outcomes = []
+            for label, branch in argument:
+                branch_states = copy.deepcopy(states)
+                rows += expectations(branch + [checkpoint(label)], branch_states)
+                for flags in branch_states:
+                    if flags not in outcomes:
+                        outcomes.append(flags)
+            states[:] = outcomes
         else:
-            rows.append((argument, checkpoint_value(flags)))
+            values = {checkpoint_value(flags) for flags in states}
+            if len(values) != 1:
+                raise ValueError(f"checkpoint {argument!r} depends on the outcome of an earlier race")
+            rows.append((argument, values.pop()))
     return rows
 
 
