@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/acq_engine.toml
 
-.PHONY: all ci model cases-check unit xcheck function early logic signoff release own-checks
+.PHONY: all ci model cases-check unit xcheck function early logic signoff release eco-release own-checks
 
 all: place
 
@@ -84,6 +84,9 @@ signoff:
 # The release bars on the built layout: nothing may be open
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+
+eco-release:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/eco_release
 
 include eco/eco.mk
 include flow/handoff.mk

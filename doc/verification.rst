@@ -175,6 +175,11 @@ Clock gating
 
 Six runs power up in the six release orders of the three resets, with the resets asserted from time zero, and stay idle and then serve bus traffic. One run loads the code memory and runs two searches, and requires the accumulate gate to open on each of the 1,023 bins and every checked gate to open at least once. Three runs pull ``rst_core_n`` low in mid-search while the accumulate or hold gate is open, for 47.3 ns, 1 us and 3.1 ns, and require every gate to be closed four cycles after the release. The script also builds a copy of the RTL in which the bin reader's ``accumulate`` register has no reset, which is the change of the surviving mutant 3 (see Mutants), and requires the power-up run and the three mid-search reset runs to fail by a check. With the RTL of commit 7103836 (unchanged since 075d2bc) all ten runs passed and the four planted-fault runs failed as required, in 59 s on 4 cores. The pin gates of buffers 1 to 4 are only seen closed, since a one-segment capture never reaches those buffers, and ABORT, a reset during the capture and ``scan_en`` are not exercised here.
 
+Results of release 1.2 (run 14)
+-------------------------------
+
+Run 14 is release 1.2. It was built from a clean checkout of commit 5df64b1 with ``make signoff``, which rebuilt release 1.1 and applied the ECO to its final database (:doc:`../runs/14_release`). Both layouts came out byte-identical to run 13's. The whole sign-off of release 1.1 ended SIGNOFF PASS with 29 checks passed, and the ECO's with 30, each with lock, rebuilt, levels and faults not applicable (frozen too for release 1.1). DRC ran the kit's main and extra rules with no marker on both. Every own check of both releases passed and rejected its planted input. ``signoff run signoff/acq_engine_eco.toml --release`` ran on the same build, compared the lock, and ended SIGNOFF PASS with 31 checks passed. The figures equal run 13's: setup +0.163 ns, hold +0.219, +0.143 and +0.055 ns at the slow, typical and fast corners and +0.053 ns in shift, IR drop 0.09%, 5.88 mW, coverage 98.66% of lines and 97.97% of branches, and 29 of 30 and 20 of 20 mutants (the survivor is mutant 3 again). The release's bench had the first three ECO runs. The two later runs and the ``irq`` monitor (see Runs) were not part of it.
+
 Results of run 13 (the ECO of release 1.2)
 -------------------------------------------
 

@@ -138,6 +138,15 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean
      - 247 cells added, 36 removed, none moved, 861 nets rerouted; 51,402 placed cells; insertion 2.235 ns, skew 0.493 ns; 457 trunk nets identical to release 1.1's
+   * - 14
+     - 5df64b1
+     - release 1.2 from a clean checkout: ``make signoff`` (release 1.1 and the ECO, both sign-offs SIGNOFF PASS, own checks passed), ``make handoff`` and its read-back, ``--release`` on the ECO configuration SIGNOFF PASS with the lock compared
+     - +0.163
+     - 0
+     - +0.053
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean
+     - layouts byte-identical to run 13's; 247 cells added, 36 removed, 861 nets rerouted; insertion 2.235 ns, skew 0.493 ns
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
@@ -159,4 +168,5 @@ Records:
 - :doc:`11_release` (run 11, release 1.0)
 - :doc:`12_scan_ends` (run 12, release 1.1)
 - :doc:`13_eco` (run 13, the ECO of release 1.2)
+- :doc:`14_release` (run 14, release 1.2)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)
