@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/acq_engine.toml
 
-.PHONY: all ci model cases-check unit xcheck function early logic signoff release eco-release own-checks
+.PHONY: all ci model cases-check unit xcheck landing landing-case function early logic signoff release own-checks
 
 all: place
 
@@ -29,6 +29,19 @@ xcheck:
 	tests/xcheck/run.sh
 	tests/xcheck/run.sh --bad
 
+# Landing of the captured_same_cycle writes, seen inside acq_regs by a bound probe
+landing:
+	tests/landing/run.sh
+
+# The same run with trial 4's write one clk_ahb cycle late must fail that trial alone
+landing-case:
+	@mkdir -p build/landing
+	@tests/landing/run.sh --shift 4 > build/landing/shift.log 2>&1; status=$$?; \
+	grep "^landing: \(trial\|PASS\|FAIL\)" build/landing/shift.log; \
+	if [ $$status -ne 0 ] && grep -qx "landing: FAIL, trial 4 (ABORT after)" build/landing/shift.log; then \
+	  echo "landing-case: trial 4 shifted by one clk_ahb cycle fails the landing check, the other trials pass"; \
+	else echo "landing-case: the landing check did not single out the shifted trial 4"; exit 1; fi
+
 # function checks of the sign-off command: bench, mutants and coverage on the RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -41,9 +54,8 @@ early: $(FLOW_BUILD)/place.odb
 logic: $(FLOW_BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) -D stage=scan_stitch --only size,structure,crossings --out build/signoff/logic
 
-# what CI runs on every landing; the flow and the function checks run side by side, and the
-# ECO's bench on the patched copy with them
-ci: model cases-check xcheck function eco-bench ci-place
+# what CI runs on every landing; the flow and the function checks run side by side
+ci: model cases-check xcheck function ci-place
 	$(MAKE) early logic
 
 # small picture of the placed design for the README and the runs record (ImageMagick)
@@ -52,43 +64,28 @@ runs-image: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 	convert $(FLOW_BUILD)/routed.png -resize 1000x runs/routed.png
 
 # The project's own checks on the final layout, each with its bad input
-own-checks: model cases-check unit xcheck
+own-checks: model cases-check unit xcheck landing landing-case
 	$(MAKE) -f flow/flow.mk -k check-floorplan check-floorplan-case check-floorplan-final \
 	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case trunk-report trunk-report-case \
 	  power-sources route-summary strict-antenna strict-antenna-case
 
-# From a clean checkout to GDS and the hand-off views, then the whole sign-off and the own checks,
-# for release 1.1 and for the ECO of release 1.2 on its final database. Release 1.1's sign-off
-# and own checks start as soon as its layout is built, beside the ECO flow; the ECO's follow it.
-# Each sign-off takes six jobs and each set of own checks two or three cores. Everything always
-# runs, and the target fails when any part does.
+# From a clean checkout to GDS and the hand-off views, then the whole sign-off with the own
+# checks beside it. Both always run, and the target fails when either does.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_PAIR_JOBS ?= 6
-ECO_SIGNOFF_CONFIG := signoff/acq_engine_eco.toml
 signoff:
 	$(MAKE) -f flow/flow.mk views
 	@mkdir -p build
 	@{ $(MAKE) -k own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1; \
 	  echo $$? > build/signoff.status; } & \
-	{ if $(MAKE) eco-views > build/eco_flow.log 2>&1; then \
-	    { $(MAKE) -k eco-own-checks > build/eco_own_checks.log 2>&1; echo $$? > build/eco_own_checks.status; } & \
-	    signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --out build/signoff/eco > build/signoff_eco.log 2>&1; \
-	    echo $$? > build/eco_signoff.status; wait; \
-	  else echo "ECO flow failed (build/eco_flow.log)"; echo 1 > build/eco_own_checks.status; echo 1 > build/eco_signoff.status; fi; } & \
 	wait
-	@tail -n 3 build/signoff_full.log build/signoff_eco.log build/eco_flow.log
-	@for part in own_checks signoff eco_own_checks eco_signoff; do echo "$$part exit $$(cat build/$$part.status)"; done
-	@for part in own_checks signoff eco_own_checks eco_signoff; do [ "$$(cat build/$$part.status)" = 0 ] || exit 1; done
+	@tail -n 3 build/signoff_full.log
+	@for part in own_checks signoff; do echo "$$part exit $$(cat build/$$part.status)"; done
+	@for part in own_checks signoff; do [ "$$(cat build/$$part.status)" = 0 ] || exit 1; done
 
 # The release bars on the built layout: nothing may be open
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
-eco-release:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/eco_release
-
-include eco/eco.mk
 include flow/handoff.mk
 include flow/unit_map.mk
-include eco/checks.mk

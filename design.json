@@ -63,7 +63,8 @@
       "tb/acq_engine_tb.sv",
       "tb/acq_sample_source.sv",
       "tb/acq_result_sink.sv",
-      "tb/acq_ahb_checker.sv"
+      "tb/acq_ahb_checker.sv",
+      "tb/acq_irq_monitor.sv"
     ],
     "inc": [],
     "data": [
@@ -78,7 +79,12 @@
       "+test=reset_core",
       "+test=reset_sample",
       "+test=reset_ahb",
-      "+test=ahb_protocol"
+      "+test=ahb_protocol",
+      "+test=captured_irq",
+      "+test=captured_abort_reset",
+      "+test=captured_same_cycle",
+      "+test=captured_sample_race",
+      "+test=captured_clock_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,7 +68,7 @@ Each run is selected by ``+test=NAME``. The times are those of the sign-off benc
      - 1.0 ms
      - 1.2 s
 
-Release 1.2 adds five runs, which come with the ECO's patch to the bench (``eco/tb.patch``) and run only on the patched copy. Their expected STATUS flags, IRQ_ENABLE and ``irq`` at every checkpoint come from the model's ``StatusFlags`` through ``model/gen_flag_cases.py``, which writes ``tests/cases/captured/``. Where a race allows two outcomes, the generator writes a checkpoint for each, and a later checkpoint that would depend on the outcome is an error. The patch also changes the IRQ_ENABLE read-back of ``ahb_protocol`` to three bits. With the first three runs, the bench check passed 11 of its 15 items on release 1.1's RTL (the three runs and ``ahb_protocol`` failed) and all 15 on the patched RTL. With all five, it passes 11 of 17 on release 1.1's RTL, the five runs and ``ahb_protocol`` failing, and 17 of 17 on the patched RTL.
+Release 1.2 added five runs. They came with the ECO's patch to the bench and ran on a patched copy until release 2.0 took the patches into ``tb/`` and ``rtl/``, and they now run on the main tree. Their expected STATUS flags, IRQ_ENABLE and ``irq`` at every checkpoint come from the model's ``StatusFlags`` through ``model/gen_flag_cases.py``, which writes ``tests/cases/captured/``. Where a race allows two outcomes, the generator writes a checkpoint for each, and a later checkpoint that would depend on the outcome is an error. The patch also changes the IRQ_ENABLE read-back of ``ahb_protocol`` to three bits. With the first three runs, the bench check passed 11 of its 15 items on release 1.1's RTL (the three runs and ``ahb_protocol`` failed) and all 15 on the patched RTL. With all five, it passes 11 of 17 on release 1.1's RTL, the five runs and ``ahb_protocol`` failing, and 17 of 17 on the patched RTL.
 
 The five runs also carry an ``irq`` monitor (``tb/acq_irq_monitor.sv``, added by the patch). It follows the flags and enables that the bus shows, from STATUS reads and from writes of STATUS and IRQ_ENABLE, and checks ``irq`` in every clk_ahb cycle. ``irq`` may change only on a rising edge of clk_ahb or with ``rst_ahb_n``. It may fall only within three cycles of a write that clears a flag or an enable, or of a reset. It must be high from three cycles after a transfer that shows an enabled flag set, and low while IRQ_ENABLE is 0 or after a STATUS read that shows no enabled flag. The three cycles count from the end of the transfer, so measured from the flag's own change the monitor allows five or six.
 
@@ -101,7 +101,9 @@ The five runs also carry an ``irq`` monitor (``tb/acq_irq_monitor.sv``, added by
      - 1.1 ms
      - 0.7 s
 
-With the patched RTL, ``make eco-function`` (bench, coverage and mutants of the ECO configuration) passed with 98.66% of lines and 97.97% of branches covered and 29 of 30 mutants and 20 of 20 in control logic caught. The survivor is mutant 3 again. No mutant of the draw fell on the new set and clear lines of CAPTURED, so their test rests on four faults planted by hand in copies of the patched RTL: a clear that wins over the set, a completion that wins over ABORT, START clearing CAPTURED and SEARCH setting it. Each failed at least one of the new runs, and an ABORT that clears a set CAPTURED fails two.
+With the patched RTL, the ECO configuration's bench, coverage and mutants passed with 98.66% of lines and 97.97% of branches covered and 29 of 30 mutants and 20 of 20 in control logic caught. The survivor is mutant 3 again. No mutant of the draw fell on the new set and clear lines of CAPTURED, so their test rests on four faults planted by hand in copies of the patched RTL: a clear that wins over the set, a completion that wins over ABORT, START clearing CAPTURED and SEARCH setting it. Each failed at least one of the new runs, and an ABORT that clears a set CAPTURED fails two.
+
+On the folded RTL of release 2.0, ``make function`` gave the same figures: 17 of 17 bench items, bench_block_cycles 20,524, 98.66% of lines and 97.97% of branches, and 29 of 30 and 20 of 20 mutants, mutant 3 surviving.
 
 The last two runs and the ``irq`` monitor came after release 1.2's release run (commit 5df64b1), which ran the first three. With all five, ``signoff run signoff/acq_engine_eco.toml --only lock,design,bench,coverage,mutants,gatesim -j 3`` passed on run 13's ECO build (whose routed and final databases release 1.2's run reproduced byte for byte) with the new patch applied: 17 of 17 bench items, 24 of 24 gatesim items, 98.66% of lines and 97.97% of branches, and 29 of 30 and 20 of 20 mutants with mutant 3 surviving, the same figures as with three. The runs took 34.4 s of simulation together on a loaded machine, against the 40 s that ``design.json`` allows, and about 20 s on a quiet one. Each new check was seen to fail on a fault planted in a scratch copy of the patched RTL:
 

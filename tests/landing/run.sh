@@ -1,9 +1,10 @@
 #!/bin/bash
 # Landing of the captured_same_cycle writes, seen inside acq_regs.
-# Usage: tests/eco/landing/run.sh [--shift TRIAL] [ECO_SOURCE]
+# Usage: tests/landing/run.sh [--shift TRIAL] [SOURCE], SOURCE being a tree with design.json,
+# rtl/ and tb/ (the project's root by default)
 set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-here=$root/tests/eco/landing
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/landing
 cd "$root" || exit 1
 
 shift_trial=
@@ -11,9 +12,9 @@ if [ "${1:-}" = "--shift" ]; then
   shift_trial=${2:?--shift needs a trial number}
   shift 2
 fi
-source_dir=${1:-${ECO_SOURCE:-build/eco/src}}
+source_dir=${1:-$root}
 source_dir=$(realpath "$source_dir") || exit 1
-work=${LANDING_WORK:-$(dirname "$source_dir")/landing}
+work=${LANDING_WORK:-$root/build/landing}
 mkdir -p "$work"
 
 if [ ! -f "$source_dir/design.json" ]; then

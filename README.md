@@ -4,13 +4,13 @@ Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. I
 
 ![acq_engine after routing (run 12, release 1.1)](runs/routed.png)
 
-Release 1.2 is signed off. Run 14 built it from a clean checkout with `make signoff`, which runs release 1.1's flow from RTL to the routed database, a hold ECO and the GDS, applies release 1.2's ECO to that database, and runs both releases' whole sign-offs and own checks. Both sign-offs ended SIGNOFF PASS, every own check passed, and `signoff run signoff/acq_engine_eco.toml --release` ended SIGNOFF PASS with nothing open ([runs/14_release.rst](runs/14_release.rst)). The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and a hold ECO on the routed database meets hold at every corner without touching a clock net.
+Release 1.2 is signed off (run 14, [runs/14_release.rst](runs/14_release.rst)). It carries the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database. The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and a hold ECO on the routed database meets hold at every corner without touching a clock net.
 
-Release 1.2 adds the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database, with release 1.1's RTL, bench and flow left as they are ([doc/specification.rst](doc/specification.rst), ECO of release 1.2). The ECO has its own sign-off configuration (`signoff/acq_engine_eco.toml`, same limits, with a [frozen] table against release 1.1's final database and the ECO's own targets). It was first built and signed off on run 13 ([runs/13_eco.rst](runs/13_eco.rst)), and run 14 is its release run.
+The main branch now holds release 2.0, a respin that puts release 1.2's function into the base layers. Its RTL and bench are release 1.2's, with the ECO's patches applied, and its flow builds the whole layout again. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
 
 ## RTL freeze
 
-The RTL is frozen at commit 075d2bc, after the detector's exclusion rules were corrected (doc/design_review.rst, R2-1 and R2-2). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. Release 1.2's change is a patch in `eco/` (`eco/rtl.patch`, `acq_regs` only), which make applies to a copy.
+The RTL was frozen at commit 075d2bc, after the detector's exclusion rules were corrected (doc/design_review.rst, R2-1 and R2-2). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. Release 1.2's function, the capture-complete interrupt in `acq_regs`, was first an ECO patch and is now part of `rtl/`.
 
 ## Targets and results
 
@@ -49,23 +49,25 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
     make -j3 ci
 
-It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the ECO's bench (`make eco-bench`: the patches in `eco/` applied to a copy, then `signoff run signoff/acq_engine_eco.toml --only lock,design,bench`), the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 9a2fadb in 10 minutes 33 seconds with release 1.2's sign-off DRC running beside it, on commit 4b642c1 in 8 minutes 52 seconds, and on commit 5410ef6 in 13 minutes 12 seconds with a whole sign-off running beside it on the same machine.
+It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with its constraint and floorplan checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 9a2fadb in 10 minutes 33 seconds with release 1.2's sign-off DRC running beside it, on commit 4b642c1 in 8 minutes 52 seconds, and on commit 5410ef6 in 13 minutes 12 seconds with a whole sign-off running beside it on the same machine. Those commits still ran release 1.2's bench on a patched copy beside it.
 
-`make signoff` builds from a clean checkout to release 1.1's routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then the ECO of release 1.2 on that database (`build/eco/flow/`). It runs the whole `signoff run signoff/acq_engine.toml` and release 1.1's own checks as soon as release 1.1's layout is built, beside the ECO flow, and then `signoff run signoff/acq_engine_eco.toml` and the ECO's own checks (`make eco-own-checks`), each sign-off at six jobs. It fails if any of the four fails. On run 14, the release run of 1.2, it took 3 hours 22 minutes from a clean checkout: release 1.1's flow 71 minutes, the ECO flow 25 minutes beside release 1.1's sign-off, and the ECO's sign-off 107 minutes, 6,271 s of it in DRC ([runs/14_release.rst](runs/14_release.rst)). On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the unit tests (the reset release orders and the clock gating among them), and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there. The ECO's own checks run the same checks on the ECO's final database (the route summary aside, since the ECO has no whole routing flow), the four-state check on the patched RTL, the comparison of every trunk net's wires, rule, driver and pins with release 1.1's (`eco/trunk_compare.py`), and the landing check of the same-cycle bench trials (`make eco-landing`), each with its planted bad input.
+`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` at `-j 12` with the own checks beside it. It fails if either fails. On run 14, the release run of 1.2, it took 3 hours 22 minutes from a clean checkout, with release 1.2's ECO and its own sign-off after release 1.1's flow ([runs/14_release.rst](runs/14_release.rst)). On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation, the landing check of the same-cycle bench trials (`make landing`), the unit tests (the reset release orders and the clock gating among them), and the check that the committed power sources match the grid. Each has a target that runs it on a planted bad input and passes only if it fails there.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs the design off. The misses it reports stand in `signoff/pending` with their figures, next to the misses of the own checks.
 
-Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end, the search datapath, the reset release orders and the clock gating, about 5 minutes), `make release` (`signoff run --release` of release 1.1 on the built layout, 26 minutes on run 12), `make eco-release` (the same for release 1.2's configuration), `make runs-image` (the pictures in `runs/`).
+Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end, the search datapath, the reset release orders and the clock gating, about 5 minutes), `make release` (`signoff run --release` on the built layout, 26 minutes on run 12), `make runs-image` (the pictures in `runs/`).
 
 ## Hand-off
 
-`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the ECO's final database (release 1.2), and `make handoff HANDOFF_SOURCE=build/flow` from release 1.1's, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. Its steps took 7 minutes on two threads on run 12, beside sign-off. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, routes a small chip-level netlist to every pin of the LEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
+`make handoff` writes the hand-off set for chip integration into `build/handoff/` from the final database, with a manifest (`MANIFEST.tsv`) that gives each file, the make target that wrote it and the commit: the routed database, the GDS, a LEF abstract (Metal1 to TopMetal1 blocked as built, TopMetal2 free), the netlist with scan and the power-pin netlist that LVS reads, Liberty at the slow and fast corners with the grade's derates (and an early library for hold), SPEF for each corner, the SDC of each mode, the grade script and the trunk report. Its steps took 7 minutes on two threads on run 12, beside sign-off. `make handoff-readback` reads the LEF against the GDS and the Liberty model against the flat netlist with its SPEF, routes a small chip-level netlist to every pin of the LEF, and rejects a planted fault in each (`runs/handoff_readback.rst`). [doc/integration.rst](doc/integration.rst) is written for the chip team. None of these build products is committed.
 
 ## Release
 
 Release 1.2 is commit 5df64b1, signed off on run 14 ([runs/14_release.rst](runs/14_release.rst)). Its base is release 1.1 (commit 8470978, run 12). From a clean checkout, `make signoff` rebuilt release 1.1, applied the ECO and ran both whole sign-offs, which ended SIGNOFF PASS, and both sets of own checks, which all passed. Release 1.1's and the ECO's layouts came out byte-identical to run 13's. `make handoff` then built the hand-off set from the ECO database, with 5df64b1 in its manifest for each file, and `make handoff-readback` read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine_eco.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. The release's bench had the three ECO runs of commit 5df64b1. Commit 9a2fadb later added two runs and an `irq` monitor, which passed on the same ECO netlists but were not part of the release's sign-off. The ECO's own weaknesses are listed in [runs/13_eco.rst](runs/13_eco.rst): half of the cells it adds are synthesis buffers copied with the cones, its new cells are spread along the lines between the registers they connect, and `scan_out` is unknown after reset in the final netlists of both releases, which the four-state check shows when it is run on them.
 
 Release 1.1 is commit 8470978, signed off on run 12 ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). From a clean checkout, `make signoff` built the layout and ran the whole sign-off, which ended SIGNOFF PASS with the lock compared, and the own checks, which all passed. The checkout started at commit d1c1b60 and was fast-forwarded to 8470978 during detailed routing. That commit changes only a case script of the own checks, which no flow stage reads. `make handoff` and `make handoff-readback` then built the hand-off set, whose manifest names 8470978 for each file, and read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. The table's column for release 1.1 gives run 12's figures. Release 1.0 was commit f907563, signed off on run 11 ([runs/11_release.rst](runs/11_release.rst)).
+
+Releases 1.1 and 1.2 are rebuilt from their release commits, each in a clean clone with `build/` linked to an empty folder: `git checkout 8470978`, then `make signoff`, `make handoff` and `make release` for release 1.1 (as run 12 did), and `git checkout 5df64b1`, then `make signoff`, `make handoff` and `make eco-release` for release 1.2, whose `make signoff` builds release 1.1 first and applies the ECO to it (as run 14 did). The lock that `signoff` compares now holds release 1.2's bench with the two runs of commit 9a2fadb, which neither release commit holds in `tb/`. The lock item of such a rebuild should therefore fail where the release runs passed it. This has not been tried.
 
 Nothing is open against the limits. Some weaknesses stay, each listed where it arises. By our argument, sign-off's surviving mutant (mutant 3) changes no port, which sign-off's prover did not decide, so the top-level bench cannot catch it. The clock gating unit test catches it, but sign-off's mutant check does not run that test ([doc/verification.rst](doc/verification.rst), Mutants). The hand-off LEF has been read at chip level only by a small netlist of one buffer per pin, placed and routed to every pin after the release commit, and the timing model only by a wrapper of the block's own ports ([runs/handoff_readback.rst](runs/handoff_readback.rst)). The four-state reset check of the release checkout ran only with the clocks running before the reset. Its second run, with the resets low from time zero, came in commit ba03cb1 and passed in CI on commit ccdf449, on the same RTL.
 
@@ -84,6 +86,6 @@ Nothing is open against the limits. Some weaknesses stay, each listed where it a
 | tests/ | generated cases, bad inputs for the project's own checks, unit tests, four-state check, scan shift |
 | constraints/ | `func.sdc`, `shift.sdc` and the grade script `grade.tcl` |
 | flow/ | OpenROAD and Yosys stages under make, floorplan, pin and power-source scripts in Python on OpenDB, the own checks |
-| eco/ | release 1.2's ECO: the RTL and bench patches applied to a copy, the script that changes release 1.1's final database, the changed registers' list, the ECO's own checks |
+| eco/ | scripts of release 1.2's ECO, kept for a later ECO: the cone copy onto a final database, its register list, the trunk comparison and its picture |
 | signoff/ | sign-off configurations of release 1.1 and of the ECO, the locked limits, the generated power sources and the pending list |
 | runs/ | table of runs, a record of each run that decided something, pictures and worst paths |
