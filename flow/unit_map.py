@@ -3,7 +3,6 @@
 import argparse
 import collections
 import colorsys
-import json
 import os
 import re
 import statistics
@@ -13,6 +12,9 @@ import tempfile
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import units
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", default="build/flow/final.odb", help="placed or routed database")
 parser.add_argument("--out", default="doc/floorplan_units.png")
@@ -21,82 +23,24 @@ parser.add_argument("--width", type=int, default=1800, help="picture width in pi
 parser.add_argument("--caption", default="", help="line under the legend, such as the run")
 arguments = parser.parse_args()
 
-# Units by instance path, the longest path that matches wins
-units = [
-    ("front end", ["u_front_end", "u_sample_reset_sync"], "#f08c28"),
-    ("sample buffer", ["u_sample_buffer"], "#8c5a2e"),
-    ("bin reader", ["u_search.u_bin_reader"], "#e41a1c"),
-    ("code memory and replica", ["u_search.u_code_memory"], "#b07ad0"),
-    ("lanes", ["u_search.u_lanes"], None),
-    ("search sequencer", ["u_search"], "#e8c820"),
-    ("combiner 0", ["u_search.u_combiner0"], "#2e9e3e"),
-    ("combiner 1", ["u_search.u_combiner1"], "#8fd17f"),
-    ("detector", ["u_search.u_detector"], "#f06eb4"),
-    ("registers", ["u_regs", "u_core_reset_sync"], "#4fb7a0"),
-    ("result port", ["u_result_port"], "#a0141e"),
-    ("AHB slave", ["u_ahb_slave"], "#5b3a99"),
-    ("bridge", ["u_bridge"], "#c9b3e6"),
-]
+# Colours, the lanes shaded by index
+unit_colour = {
+    "front end": "#f08c28",
+    "sample buffer": "#8c5a2e",
+    "bin reader": "#e41a1c",
+    "code memory and replica": "#b07ad0",
+    "lanes": None,
+    "search sequencer": "#e8c820",
+    "combiner 0": "#2e9e3e",
+    "combiner 1": "#8fd17f",
+    "detector": "#f06eb4",
+    "registers": "#4fb7a0",
+    "result port": "#a0141e",
+    "AHB slave": "#5b3a99",
+    "bridge": "#c9b3e6",
+}
 clock_colour = "#a8a8a8"
 other_colour = "#dcdcdc"
-unit_colour = {name: colour for name, _, colour in units}
-unit_of_path = {path: name for name, paths, _ in units for path in paths}
-
-
-# RTL hierarchy: module ports and instance connections
-# Synthesis flattens the design and names each flop after the wire it drives, which is
-# the name at the highest level the wire reaches. A flop named after a port wire is
-# traced down through the output ports to the instance that drives it.
-identifier = r"[A-Za-z_][A-Za-z0-9_]*"
-modules = {}
-with open(arguments.design) as file:
-    design = json.load(file)
-for path in design["files"]:
-    with open(path) as file:
-        source = re.sub(r"//[^\n]*", "", file.read())
-    for match in re.finditer(rf"\bmodule\s+({identifier})(.*?)\bendmodule\b", source, re.DOTALL):
-        name, body = match.groups()
-        header = body[: body.find(");")]
-        outputs = set(re.findall(rf"\boutput\b[^,;]*?({identifier})\s*(?:,|$)", header, re.MULTILINE))
-        modules[name] = {"outputs": outputs, "instances": {}, "body": body}
-for name, module in modules.items():
-    pattern = rf"\b({'|'.join(modules)})\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*({identifier})\s*\((.*?)\);"
-    for match in re.finditer(pattern, module["body"], re.DOTALL):
-        child, instance, connections = match.groups()
-        ports = dict(re.findall(rf"\.({identifier})\s*\(\s*({identifier})\s*\)", connections))
-        module["instances"][instance] = (child, ports)
-
-
-def module_at(path):
-    module = design["top"]
-    for instance in path:
-        instance = re.sub(r"\[\d+\]$", "", instance)
-        if module not in modules or instance not in modules[module]["instances"]:
-            return None
-        module = modules[module]["instances"][instance][0]
-    return module
-
-
-def driving_path(path, wire):
-    while True:
-        module = module_at(path)
-        if module is None:
-            return path
-        for instance, (child, ports) in modules[module]["instances"].items():
-            port = next((port for port, net in ports.items() if net == wire), None)
-            if port is not None and port in modules[child]["outputs"]:
-                path, wire = path + [instance], port
-                break
-        else:
-            return path
-
-
-def unit_of(path):
-    for depth in range(len(path), 0, -1):
-        unit = unit_of_path.get(".".join(path[:depth]))
-        if unit:
-            return unit
-    return None
 
 
 # Database
@@ -106,61 +50,9 @@ if odb.read_db(database, arguments.db) is None:
 block = database.getChip().getBlock()
 cells = [inst for inst in block.getInsts() if not inst.getMaster().getName().startswith("sg13g2_fill")]
 
-# Units of named cells
-label = {}
-lane_index = {}
-for inst in cells:
-    if inst.getMaster().isBlock():
-        continue
-    name = inst.getName().replace("\\", "")
-    outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
-    clock_cell = "slgcp" not in inst.getMaster().getName() and any(net.getSigType() == "CLOCK" for net in outputs)
-    if clock_cell or name.startswith("clkbuf_"):
-        label[inst.getId()] = "clock tree"
-        continue
-    parts = name.split(".")
-    base = re.match(identifier, parts[-1])
-    path = driving_path(parts[:-1], base.group(0) if base else parts[-1])
-    unit = unit_of(path)
-    if unit:
-        label[inst.getId()] = unit
-        lane = re.search(r"g_lane\[(\d+)\]", ".".join(path))
-        if lane:
-            lane_index[inst.getId()] = int(lane.group(1))
-
-# Unnamed logic
-# ABC's gates and the flow's buffers carry no path. Each takes the unit that most of its
-# loads belong to, working back from the named flops, and then, for what is left, the
-# unit of its drivers.
+# Units of the cells
+label, lane_index = units.attribute(block, units.Hierarchy(arguments.design))
 by_id = {inst.getId(): inst for inst in cells}
-loads = collections.defaultdict(list)
-drivers = collections.defaultdict(list)
-for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
-        continue
-    sources = [iterm.getInst().getId() for iterm in net.getITerms() if iterm.isOutputSignal()]
-    sinks = [iterm.getInst().getId() for iterm in net.getITerms() if not iterm.isOutputSignal()]
-    for source in sources:
-        loads[source] += sinks
-    for sink in sinks:
-        drivers[sink] += sources
-unnamed = [inst.getId() for inst in cells if inst.getId() not in label and not inst.getMaster().isBlock()]
-for neighbours in (loads, drivers):
-    while True:
-        votes = {}
-        for inst_id in unnamed:
-            if inst_id in label:
-                continue
-            known = [label[other] for other in neighbours[inst_id] if label.get(other) not in (None, "clock tree")]
-            if known:
-                votes[inst_id] = collections.Counter(known).most_common(1)[0][0]
-        if not votes:
-            break
-        label.update(votes)
-        for inst_id in votes:
-            lanes_near = [lane_index[other] for other in neighbours[inst_id] if other in lane_index]
-            if lanes_near:
-                lane_index[inst_id] = collections.Counter(lanes_near).most_common(1)[0][0]
 
 lanes = max(lane_index.values()) + 1
 
@@ -240,7 +132,7 @@ for inst_id, name in sorted(macro_names.items(), key=lambda item: item[1]):
     drawing.append(f"fill #fafafa\nstroke #202020\nstroke-width 2\nrectangle {box(rect)}\nstroke none")
     x1, y1 = point(rect.xMin(), rect.yMax())
     x2, y2 = point(rect.xMax(), rect.yMin())
-    owner = unit_of(by_id[inst_id].getName().replace("\\", "").split("."))
+    owner = units.unit_of(by_id[inst_id].getName().replace("\\", "").split("."))
     labels += text((x1 + x2) / 2, (y1 + y2) / 2 + 6, name, 22, weight="bold")
     labels += text((x1 + x2) / 2, (y1 + y2) / 2 + 30, f"({owner})", 14)
 
@@ -320,7 +212,7 @@ drawing.append(f"fill none\nstroke #202020\nstroke-width 1\nrectangle {box(die)}
 # Legend with the cell count of each unit
 legend_x = arguments.width - legend_width + 10
 row = margin_y
-legend = [(unit, colour) for unit, _, colour in units] + [("clock tree", clock_colour), ("other", other_colour)]
+legend = [(unit, unit_colour[unit]) for unit, _ in units.UNITS] + [("clock tree", clock_colour), ("other", other_colour)]
 for unit, colour in legend:
     name = f"lanes 0 to {lanes - 1}" if unit == "lanes" else unit
     if unit == "lanes":
