@@ -28,7 +28,7 @@ HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF)/$(lastword $(subs
 
 .PHONY: handoff handoff-database handoff-gds handoff-layout handoff-slow handoff-fast handoff-sdc-func \
         handoff-sdc-shift handoff-grade handoff-trunks handoff-lef-gds handoff-lef-gds-case handoff-model \
-        handoff-model-case handoff-chip-read handoff-readback pin-table pin-table-check
+        handoff-model-case handoff-chip-read handoff-readback handoff-footprint pin-table pin-table-check
 
 # $(call handoff_step,target,command): one step with its log and its time
 define handoff_step
@@ -92,7 +92,12 @@ $(HANDOFF)/trunk_report.txt: $(HANDOFF_TOP).odb flow/trunk_report.py constraints
 	  echo "handoff: the trunk report did not finish"; rm -f $@; exit 1; fi
 
 # Read-back checks
-handoff-readback: handoff-lef-gds handoff-lef-gds-case handoff-model handoff-model-case handoff-chip-read
+handoff-readback: handoff-lef-gds handoff-lef-gds-case handoff-model handoff-model-case handoff-chip-read handoff-footprint
+
+# The hand-off LEF and database against release 1.2's footprint, with the planted pin cases
+handoff-footprint: $(HANDOFF_TOP).lef $(HANDOFF_TOP).odb
+	$(MAKE) check-footprint check-footprint-case FOOTPRINT_LEF=$(HANDOFF_TOP).lef FOOTPRINT_FINAL=$(HANDOFF_TOP).odb \
+	  FOOTPRINT_LOGS=$(HANDOFF_CHECKS) FOOTPRINT_CASES=$(HANDOFF_CASES)
 
 # LEF against GDS, both read by KLayout: outline, and every pin's layer and shapes
 LEF_GDS_CHECK = $(KLAYOUT_PYTHON) flow/check_lef_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt \
