@@ -1,7 +1,7 @@
 # One SDC file on the placed database: every name found, every port delayed, every endpoint constrained
 
 set sdc $::env(SDC_FILE)
-set stage_input place.odb
+set stage_input [expr {[info exists ::env(CONSTRAINTS_STAGE)] ? $::env(CONSTRAINTS_STAGE) : "place.odb"}]
 source flow/load.tcl
 
 set ::grade_role slow
@@ -15,6 +15,15 @@ utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
 set setup_messages [utl::redirectStringEnd]
 puts $setup_messages
+
+# Spare flops have their clock pins tied low in their own cluster, so check_setup lists
+# them as unclocked registers. That warning is accepted when it names nothing else.
+set pin_list {Warning: There (?:are|is) \d+ unclocked register/latch pins?\.\n((?:  \S+\n?)*)}
+if {[regexp $pin_list $setup_messages warning pins]
+    && ![llength [lsearch -all -inline -not -regexp $pins {^spare_c\d+_sdfrbp_\d+/CLK$}]]} {
+  set setup_messages [string map [list $warning ""] $setup_messages]
+  puts "$sdc: [llength $pins] spare flop clock pins tied low, accepted"
+}
 
 # Every port other than a clock has a delay, read back from the SDC as the timer holds it
 set written $build/reports/check_constraints_[file rootname [file tail $sdc]].sdc
