@@ -67,10 +67,12 @@ runs-image: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 own-checks: model cases-check unit xcheck landing landing-case
 	$(MAKE) -f flow/flow.mk -k check-floorplan check-floorplan-case check-floorplan-final \
 	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case trunk-report trunk-report-case \
-	  power-sources route-summary strict-antenna strict-antenna-case
+	  check-footprint check-footprint-case xcheck-netlist xcheck-netlist-case check-spares check-spares-case check-spares-final \
+	  power-sources route-summary buffer-census strict-antenna strict-antenna-case
 
 # From a clean checkout to GDS and the hand-off views, then the whole sign-off with the own
-# checks beside it. Both always run, and the target fails when either does.
+# checks beside it, and the power by class and unit from sign-off's table. Everything always
+# runs, and the target fails when any part does.
 SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) -f flow/flow.mk views
@@ -79,9 +81,10 @@ signoff:
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1; \
 	  echo $$? > build/signoff.status; } & \
 	wait
+	@{ $(MAKE) -k power-classes power-classes-case > build/power_classes.log 2>&1; echo $$? > build/power_classes.status; }
 	@tail -n 3 build/signoff_full.log
-	@for part in own_checks signoff; do echo "$$part exit $$(cat build/$$part.status)"; done
-	@for part in own_checks signoff; do [ "$$(cat build/$$part.status)" = 0 ] || exit 1; done
+	@for part in own_checks signoff power_classes; do echo "$$part exit $$(cat build/$$part.status)"; done
+	@for part in own_checks signoff power_classes; do [ "$$(cat build/$$part.status)" = 0 ] || exit 1; done
 
 # The release bars on the built layout: nothing may be open
 release:
@@ -89,3 +92,4 @@ release:
 
 include flow/handoff.mk
 include flow/unit_map.mk
+include flow/power.mk

@@ -89,14 +89,14 @@ Ports
      - in
      - 1
      -
-     - scan test mode; bypasses the reset synchronisers
+     - scan test mode; bypasses the reset synchronisers and opens the scan_out gates
    * - scan_in[9:0], scan_out[9:0]
      - in, out
      - 10 each
      -
      - scan chains: 0 to 7 on clk_core, 8 on clk_sample, 9 on clk_ahb
 
-In functional use ``scan_en`` and ``test_mode`` are held low. Until the chains are stitched, ``scan_out`` is driven low.
+In functional use ``scan_en`` and ``test_mode`` are held low, and every ``scan_out`` is then low, from reset on. In the layout each chain's last flop reaches its ``scan_out`` pin through an AND gate with ``test_mode``, so the pin follows the chain only while ``test_mode`` is high. In the RTL, before the chains are stitched, ``scan_out`` is tied low.
 
 AHB-Lite slave
 --------------

@@ -270,7 +270,24 @@ else:
 
 # A chain runs from scan_in[i] through SCD and Q of each flop to scan_out[i]. Buffers and
 # delay cells may stand between two flops, and a buffer on the way may also feed
-# functional loads, as repair puts them on a busy flop output.
+# functional loads, as repair puts them on a busy flop output. The last flop reaches its
+# port through an AND gate whose other input is test_mode, through buffers.
+def is_output_gate(inst, pin):
+    if not inst.getMaster().getName().startswith("sg13g2_and2") or pin != "A":
+        return False
+    net = inst.findITerm("B").getNet()
+    for _ in range(8):
+        if net is None:
+            return False
+        if any(bterm.getName() == "test_mode" for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("sg13g2_buf"):
+            return False
+        net = drivers[0].findITerm("A").getNet()
+    return False
+
+
 def reachable(net):
     flops, ports, pending, seen = [], [], [net], set()
     while pending:
@@ -285,7 +302,8 @@ def reachable(net):
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SCD":
                 flops.append(inst)
-            elif re.match(r"sg13g2_(buf|dly)", inst.getMaster().getName()):
+            elif re.match(r"sg13g2_(buf|dly)", inst.getMaster().getName()) \
+                    or is_output_gate(inst, iterm.getMTerm().getName()):
                 pending.append(inst.findITerm("X").getNet())
     return flops, ports
 

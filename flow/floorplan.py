@@ -1,4 +1,4 @@
-# Floorplan of acq_engine: outline from the synthesized area, two macro rows
+# Floorplan of acq_engine: the released outline, two macro rows
 
 import math
 import os
@@ -52,6 +52,7 @@ flop_pattern = re.compile(r"^sg13g2_(dfrbp|dfrbpq)_(\d)$")
 cell_area = 0.0
 scan_area = 0.0
 macro_area = 0.0
+tie_area = 0.0
 flop_count = 0
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -60,6 +61,8 @@ for inst in block.getInsts():
         macro_area += area
         continue
     cell_area += area
+    if master.getName().startswith("sg13g2_tie"):
+        tie_area += area
     scan_master = None
     if flop_pattern.match(master.getName()):
         scan_master = tech.getDB().findMaster(master.getName().replace("sg13g2_", "sg13g2_s", 1))
@@ -86,6 +89,12 @@ constant = 4 * margin_x * margin_y - core_area
 die_height = (linear + math.sqrt(linear**2 - 4 * aspect * constant)) / (2 * aspect)
 core_width = round((aspect * die_height - 2 * margin_x) / site_width) * site_width
 core_height = round((die_height - 2 * margin_y) / row_height) * row_height
+print(f"floorplan: cells at {100 * utilization:.0f}% would take a core of {core_width:.2f} x {core_height:.2f} um")
+
+# The chip's floorplan keeps the outline of releases 1.1 and 1.2, which the lines above gave
+# for their netlists, so the netlist no longer sizes it.
+core_width = 2868.48
+core_height = 1784.16
 die_width = core_width + 2 * margin_x
 die_height = core_height + 2 * margin_y
 
@@ -206,6 +215,10 @@ odb.dbBlockage_create(block, *[to_dbu(value) for value in south_channel])
 core_um2 = microns(core.dx()) * microns(core.dy())
 print(f"floorplan: utilization {100 * (scan_area + macro_area) / core_um2:.2f}% with scan flops, "
       f"{100 * (cell_area + macro_area) / core_um2:.2f}% as synthesized")
+# Placement shares the tie cells, up to eight loads to one
+shared_area = scan_area - tie_area * 7 / 8
+print(f"floorplan: utilization {100 * (shared_area + macro_area) / core_um2:.2f}% with scan flops and the "
+      f"{tie_area:.0f} um2 of tie cells shared eight to a cell")
 south_channel_width = microns(macros["BANK0"].getBBox().xMin() - macros["SB2"].getBBox().xMax())
 ahb_channel_width = microns(macros["CODE"].getBBox().xMin() - macros["SB4"].getBBox().xMax())
 print(f"floorplan: south channel {south_channel_width:.2f} um, AHB channel {ahb_channel_width:.2f} um")

@@ -112,9 +112,23 @@ $(STAMPS)/pdn.sha256: $(FLOW_BUILD)/scan.odb FORCE
 $(FLOW_BUILD)/pdn.odb: $(STAMPS)/pdn.sha256
 	$(call openroad_stage,pdn,flow/pdn.tcl)
 
-# Placement
-$(STAMPS)/place.sha256: $(FLOW_BUILD)/pdn.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/pdn.odb flow/place.tcl flow/load.tcl constraints/func.sdc constraints/grade.tcl)
+# Global placement
+$(STAMPS)/global_place.sha256: $(FLOW_BUILD)/pdn.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/load.tcl constraints/func.sdc constraints/grade.tcl)
+
+$(FLOW_BUILD)/global_place.odb: $(STAMPS)/global_place.sha256
+	$(call openroad_stage,global_place,flow/global_place.tcl)
+
+# Shared tie cells and spare cells
+$(STAMPS)/spares.sha256: $(FLOW_BUILD)/global_place.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/global_place.odb flow/ties_spares.tcl flow/share_ties.tcl flow/spares.tcl flow/load.tcl)
+
+$(FLOW_BUILD)/spares.odb: $(STAMPS)/spares.sha256
+	$(call openroad_stage,spares,flow/ties_spares.tcl)
+
+# Repair and legalisation
+$(STAMPS)/place.sha256: $(FLOW_BUILD)/spares.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/spares.odb flow/place.tcl flow/load.tcl constraints/func.sdc constraints/grade.tcl)
 
 $(FLOW_BUILD)/place.odb: $(STAMPS)/place.sha256
 	$(call openroad_stage,place,flow/place.tcl)
@@ -198,6 +212,29 @@ scan-shift-case: $(FLOW_BUILD)/final.odb
 	  echo "the scan shift rejected the cut chain 3"; \
 	else echo "the scan shift did not reject the cut chain as it must"; exit 1; fi
 
+# Four-state reset check on the final netlist, and a copy with the scan_out gates held open
+# must fail on scan_out, whose chain ends are flops without reset
+.PHONY: xcheck-netlist xcheck-netlist-case
+xcheck-netlist: $(VIEWS)/$(DESIGN_TOP).v
+	XCHECK_OUT=$(FLOW_BUILD)/xcheck/netlist tests/xcheck/run.sh $(VIEWS)/$(DESIGN_TOP).v
+
+xcheck-netlist-case: $(VIEWS)/$(DESIGN_TOP).v
+	@mkdir -p $(FLOW_BUILD)/cases
+	$(PYTHON) tests/cases/xcheck/ungate_scan_out.py $(VIEWS)/$(DESIGN_TOP).v $(FLOW_BUILD)/cases/ungated_scan_out.v
+	@XCHECK_OUT=$(FLOW_BUILD)/xcheck/ungated tests/xcheck/run.sh $(FLOW_BUILD)/cases/ungated_scan_out.v \
+	  > $(FLOW_BUILD)/cases/ungated_scan_out.log 2>&1; status=$$?; grep "^XCHECK" $(FLOW_BUILD)/cases/ungated_scan_out.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c "^XCHECK FAIL .*scan_out" $(FLOW_BUILD)/cases/ungated_scan_out.log) -ge 2 ]; then \
+	  echo "the four-state check rejected the netlist with its scan_out gates held open"; \
+	else echo "the four-state check did not reject the ungated scan_out as it must"; exit 1; fi
+
+# Buffers and delay cells by origin at each stage, and by unit at the end
+.PHONY: buffer-census
+buffer-census: $(FLOW_BUILD)/final.odb
+	$(OPENROAD) -no_init -python -exit flow/buffer_census.py --design $(DESIGN_JSON) --out $(REPORTS)/buffer_census.txt \
+	  --db $(foreach stage,global_place spares place scan_stitch cts groute routed final,$(FLOW_BUILD)/$(stage).odb) \
+	  > $(LOGS)/buffer_census.log 2>&1 || { tail $(LOGS)/buffer_census.log; exit 1; }
+	@cat $(REPORTS)/buffer_census.txt
+
 # Picture of the placed design
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/place.odb flow/placed_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/placed_image.tcl > $(LOGS)/placed_image.log 2>&1 \
@@ -225,6 +262,17 @@ check-constraints-cases: $(FLOW_BUILD)/place.odb
 	    echo "check_constraints.tcl rejected $$name.sdc: $$expected"; \
 	  else echo "check_constraints.tcl did not reject $$name.sdc as it must"; exit 1; fi; \
 	done
+	@mkdir -p $(FLOW_BUILD)/cases
+	$(OPENROAD) -no_init -python -exit tests/cases/constraints/unclocked_flop.py $(FLOW_BUILD)/place.odb \
+	  $(FLOW_BUILD)/cases/unclocked_flop.odb > $(FLOW_BUILD)/cases/unclocked_flop_make.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/cases/unclocked_flop_make.log; exit 1; }
+	@flop=$$(sed -n 's/^flop //p' $(FLOW_BUILD)/cases/unclocked_flop_make.log); \
+	CONSTRAINTS_STAGE=cases/unclocked_flop.odb SDC_FILE=constraints/func.sdc $(OPENROAD) -no_init -exit flow/check_constraints.tcl \
+	  > $(LOGS)/check_constraints_unclocked_flop.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && [ -n "$$flop" ] && grep -qF "$$flop/CLK" $(LOGS)/check_constraints_unclocked_flop.log \
+	  && grep -q "check_setup is not clean" $(LOGS)/check_constraints_unclocked_flop.log; then \
+	  echo "check_constraints.tcl rejected the working flop $$flop with its clock tied low like a spare's"; \
+	else echo "check_constraints.tcl did not reject the unclocked working flop as it must"; exit 1; fi
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place.odb
@@ -247,7 +295,8 @@ check-floorplan-case: $(FLOW_BUILD)/place.odb
 
 # CI: synthesis to placement from an empty folder, then the constraint and floorplan checks
 ci-place: flow-clean
-	$(MAKE) -f flow/flow.mk place check-constraints check-constraints-cases check-floorplan check-floorplan-case
+	$(MAKE) -f flow/flow.mk place check-constraints check-constraints-cases check-floorplan check-floorplan-case \
+	  check-footprint-placed check-footprint-placed-case check-spares check-spares-case
 
 flow-clean:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(FLOW_BUILD)/cases
@@ -441,3 +490,9 @@ power-sources: $(FLOW_BUILD)/pdn.odb
 	$(OPENROAD) -no_init -python -exit flow/power_sources.py --db $(FLOW_BUILD)/pdn.odb --out $(FLOW_BUILD)/power.toml
 	@cmp -s $(FLOW_BUILD)/power.toml signoff/acq_engine.power.toml \
 	  || { echo "signoff/acq_engine.power.toml differs from the grid: copy $(FLOW_BUILD)/power.toml over it"; exit 1; }
+
+# Release 1.2's footprint against its committed record
+include flow/footprint.mk
+
+# Spare cells for metal-only fixes
+include flow/spares.mk

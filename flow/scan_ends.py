@@ -57,7 +57,26 @@ def output_of(inst):
     return outputs[0].getNet() if len(outputs) == 1 else None
 
 
+# The gate at each scan_out passes the chain while test_mode, through buffers, is high
+def is_output_gate(inst):
+    if not inst.getMaster().getName().startswith("sg13g2_and2"):
+        return False
+    net = inst.findITerm("B").getNet()
+    for _ in range(8):
+        if net is None:
+            return False
+        if any(bterm.getName() == "test_mode" for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("sg13g2_buf"):
+            return False
+        net = drivers[0].findITerm("A").getNet()
+    return False
+
+
 def input_of(inst):
+    if is_output_gate(inst):
+        return inst.findITerm("A").getNet()
     inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
     return inputs[0].getNet() if len(inputs) == 1 else None
 
@@ -79,6 +98,8 @@ def scan_loads(net):
                 flops.append(inst)
             elif PASS_THROUGH.match(inst.getMaster().getName()):
                 pending.append(output_of(inst))
+            elif is_output_gate(inst) and iterm.getMTerm().getName() == "A":
+                pending.append(output_of(inst))
     return flops, ports
 
 
@@ -92,7 +113,7 @@ def driving_flop(net):
         inst = drivers[0].getInst()
         if is_scan_flop(inst):
             return inst
-        if not PASS_THROUGH.match(inst.getMaster().getName()):
+        if not PASS_THROUGH.match(inst.getMaster().getName()) and not is_output_gate(inst):
             return None
         net = input_of(inst)
     return None

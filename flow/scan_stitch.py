@@ -25,6 +25,7 @@ dbu = block.getDbUnitsPerMicron()
 # Chains by clock: eight on clk_core, one each on clk_sample and clk_ahb
 chain_plan = {"clk_core": range(0, 8), "clk_sample": [8], "clk_ahb": [9]}
 buffer_master = design.getDb().findMaster("sg13g2_buf_4")
+gate_master = design.getDb().findMaster("sg13g2_and2_1")
 
 
 def clock_of(flop):
@@ -55,7 +56,9 @@ def center(inst):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+# Spare flops stay out of the chains
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("sg13g2_sdf") and not inst.getName().startswith("spare_")]
 groups = {clock: [] for clock in chain_plan}
 unclocked = []
 for flop in flops:
@@ -180,11 +183,21 @@ def port_location(name):
     return x, y
 
 
-def add_buffer(name, location):
-    buffer = odb.dbInst_create(block, buffer_master, name)
-    buffer.setLocation(*location)
-    buffer.setPlacementStatus("PLACED")
-    return buffer
+def add_cell(master, name, location):
+    cell = odb.dbInst_create(block, master, name)
+    cell.setLocation(*location)
+    cell.setPlacementStatus("PLACED")
+    return cell
+
+
+# Two buffers share test_mode out to the ten scan_out gates, within the fanout limit of 8
+test_mode = block.findBTerm("test_mode").getNet()
+output_enables = []
+for half in range(2):
+    enable_buffer = add_cell(buffer_master, f"scan_out_enable_buffer_{half}", port_location("test_mode"))
+    enable_buffer.findITerm("A").connect(test_mode)
+    output_enables.append(odb.dbNet_create(block, f"scan_out_enable_{half}"))
+    enable_buffer.findITerm("X").connect(output_enables[-1])
 
 
 for index, chain in sorted(chains.items()):
@@ -192,7 +205,7 @@ for index, chain in sorted(chains.items()):
     scan_out = block.findBTerm(f"scan_out[{index}]")
 
     # Input buffer at the pin
-    input_buffer = add_buffer(f"scan_in_buffer_{index}", port_location(scan_in.getName()))
+    input_buffer = add_cell(buffer_master, f"scan_in_buffer_{index}", port_location(scan_in.getName()))
     input_buffer.findITerm("A").connect(scan_in.getNet())
     previous = odb.dbNet_create(block, f"scan_in_buffered_{index}")
     input_buffer.findITerm("X").connect(previous)
@@ -204,7 +217,9 @@ for index, chain in sorted(chains.items()):
         data.connect(previous)
         previous = flop.findITerm("Q").getNet()
 
-    # Output: the tie cell goes, and the last flop drives the port through a buffer
+    # Output: the tie cell goes, and the last flop drives the port through a gate and a buffer.
+    # The chain ends are flops without reset, so the gate holds scan_out low while test_mode
+    # is low, which keeps the port known after reset in functional use.
     output_net = scan_out.getNet()
     for iterm in list(output_net.getITerms()):
         if iterm.isOutputSignal():
@@ -212,8 +227,13 @@ for index, chain in sorted(chains.items()):
             if not tie.getMaster().getName().startswith("sg13g2_tie"):
                 sys.exit(f"scan_stitch: scan_out[{index}] is driven by {tie.getName()}, not a tie cell")
             odb.dbInst_destroy(tie)
-    output_buffer = add_buffer(f"scan_out_buffer_{index}", port_location(scan_out.getName()))
-    output_buffer.findITerm("A").connect(previous)
+    output_gate = add_cell(gate_master, f"scan_out_gate_{index}", port_location(scan_out.getName()))
+    output_gate.findITerm("A").connect(previous)
+    output_gate.findITerm("B").connect(output_enables[index // 5])
+    gated = odb.dbNet_create(block, f"scan_out_gated_{index}")
+    output_gate.findITerm("X").connect(gated)
+    output_buffer = add_cell(buffer_master, f"scan_out_buffer_{index}", port_location(scan_out.getName()))
+    output_buffer.findITerm("A").connect(gated)
     output_buffer.findITerm("X").connect(output_net)
 
 # Chain lists

@@ -35,13 +35,15 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
 # ABC maps for delay with a 10 ns target, with the classic mapper (map) in place of the
-# default script's area-oriented &nf.
+# default script's area-oriented &nf. Its buffer pass is left out: it added about 9,000
+# buffers for a load model that knows no placement, and repair_design buffers the nets
+# that need it once the cells are placed.
 set abc_constraints $build/abc.constr
 set file [open $abc_constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
-set abc_script "+strash;dch,-f;map,{D};topo;stime,-c;buffer,-c;upsize,{D};dnsize,{D};stime,-p"
+set abc_script "+strash;dch,-f;map,{D};topo;stime,-c;upsize,{D};dnsize,{D};stime,-p"
 abc -D 10000 -liberty $cell_lib -constr $abc_constraints -script $abc_script {*}$dont_use_args
 opt_clean -purge
 

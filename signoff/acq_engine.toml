@@ -67,3 +67,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement; functional mode holds scan_en low"
+
+# Release 2.0's own targets, beside the locked limits
+# The respin pays for its spare cells with the tie cells that placement now shares, so the
+# cell area, spares included, stays within release 1.2's 844,750 um2 (runs/signoff.csv, run 14).
+[[goal]]
+figure = "cell_area_um2"
+max = 844750
+
+# Power on the bench's workload stays within release 1.2's 5.884 mW (runs/signoff.csv, run 14).
+[[goal]]
+figure = "power_mw"
+max = 5.884

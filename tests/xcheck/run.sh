@@ -12,7 +12,7 @@ elif [ -n "${1:-}" ]; then
   mode=netlist
   netlist=$(realpath "$1") || exit 1
 fi
-out=$root/build/xcheck/$mode
+out=${XCHECK_OUT:-$root/build/xcheck/$mode}
 rm -rf "$out"
 mkdir -p "$out"
 
