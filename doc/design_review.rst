@@ -140,4 +140,4 @@ Release 1.2 adds the capture-complete interrupt as an ECO (:doc:`interface`, STA
      - The same-cycle case places its STATUS and ABORT writes by fixed clk_ahb counts. If the bridge's latency moved by one cycle, the write meant for the completion cycle would land a cycle early and the run would still pass without testing the race.
      - minor
      - The bench may not reach inside the design, so an own test runs the same bench run with a probe bound into the register unit and fails unless each write reaches the core in the cycle that its trial names.
-     - bench run ``captured_same_cycle``; ``make eco-landing`` and its shifted case
+     - bench run ``captured_same_cycle``; ``make landing`` and its shifted case (``make eco-landing`` until release 1.2)

@@ -439,7 +439,7 @@ The bin reader keeps one register at the output pins of each sample buffer macro
 
 The lanes fill the middle of the band as a loop. Lane 0 lies a little east of the middle, about 0.5 mm from the replica generator at CODE's pins. Lanes 1 to 20 run west along the upper side of the array and lanes 21 to 60 return east along its lower side, so the end of the unload chain, lane 60, lies between the two combiners. Apart from the broadcast bin, a lane connects only to its two neighbours through the replica and hold chains, so the fold costs little wire.
 
-Each combiner sits between lane 60 and the pins of its bank, combiner 0 toward BANK0 in the south row and combiner 1 toward BANK1 in the north, because its read-modify-write loop passes through the bank every cycle. The detector takes the final cells of both combiners and lies in the north-east of the band, under CODE and the west half of BANK1. Only its first squaring stage for unit 0 sits beside combiner 0, next to BANK0. The result port loads 192 bits of result words from the register file and serves the 50 res_* pins, so it sits near the registers under the west end of BANK1, about 1 mm from those pins. Its outputs meet their 4.5 ns output delay with 3.6 ns to spare on run 8.
+Each combiner sits between lane 60 and the pins of its bank, combiner 0 toward BANK0 in the south row and combiner 1 toward BANK1 in the north, because its read-modify-write loop passes through the bank every cycle. The detector takes the final cells of both combiners and lies in the north-east of the band, under CODE and the west half of BANK1. Only its first squaring stage for unit 0 sits apart, beside combiner 0 above BANK0, about 1,900 cells with the 45 ``partial0_1`` flops. It squares combiner 0's write register, which also drives BANK0's data pins, so 68 of its nets go to combiner 0 and 23 to the rest of the detector. Unit 1's squares sit under BANK1 in the same way, which happens to be beside the detector. In release 1.1's placement the group's nets to combiner 0 took 11.8 mm of wire where they are and would take about 77 mm in the detector's main area, and the long way back to the detector falls on the next stage (``partial0_1`` to ``magnitude0_2``), which had 2.19 ns of setup slack in release 1.1. A placement region that held the group inside the detector's area was tried at placement and made it worse: setup slack fell from +0.989 to +0.828 ns, wire length rose by 2%, and the ``scan_en`` tree gained six slew misses. The floorplan therefore leaves the group where the placer puts it. The result port loads 192 bits of result words from the register file and serves the 50 res_* pins, so it sits near the registers under the west end of BANK1, about 1 mm from those pins. Its outputs meet their 4.5 ns output delay with 3.6 ns to spare on run 8.
 
 The AHB slave sits in the AHB channel between SB4 and CODE, right under its pins, with the bridge south of it under CODE. The register file lies beside the bridge, between the code memory, the search sequencer and the detector, which all read or write it.
 
@@ -477,9 +477,9 @@ Cells and area
 
 Synthesis maps for delay with ABC's classic mapper and no buffer pass. The netlist of release 2.0 has 37,163 logic cells, 6,245 flops and 26 clock gates in 588,463 um2, and ten buffers that join output ports to the constant that drives them (``reports/synth_cells.txt`` and ``synth_stat.txt``). Up to release 1.2 the ABC script also ran its buffer pass, which added 8,993 buffers sized for a load model without placement. The floorplan stage has removed every one of them again since the flow's first version, so none reached a placed database. Only release 1.2's ECO, which copied its cones straight from the synthesized netlist, carried 121 of them into the layout. The pass is now left out, and ``repair_design`` buffers the nets that need it once the cells are placed. Leaving it out does not change the logic, which has the same 37,163 cells either way.
 
-The area that the old buffer count suggested was therefore never in the layout. What was there instead were tie cells. The floorplan stage gives every constant input a tie cell of its own, and 5,247 of the 7,180 in release 1.2 held the RESET_B pin of a flop without reset high. They took 52,037 um2, 6% of the standard-cell area. After global placement, ``flow/share_ties.tcl`` walks the loads of each constant along 40 um strips and lets up to eight neighbours within 40 um share one tie cell at their centre, since 8 is the kit's fanout limit. About 1,170 tie cells remain, and 43,600 um2 are recovered. A tie cell that drives an output port keeps its own net.
+The area that the old buffer count suggested was therefore never in the layout. What was there instead were tie cells. The floorplan stage gives every constant input a tie cell of its own, and 5,247 of the 7,170 in release 1.2's final database held the RESET_B pin of a flop without reset high. They took 52,037 um2, 6% of the standard-cell area. Release 2.0's netlist has 7,180 at the floorplan. After global placement, ``flow/share_ties.tcl`` walks the loads of each constant along 40 um strips and lets up to eight neighbours within 40 um share one tie cell at their centre, since 8 is the kit's fanout limit. On run 15 1,167 shared tie cells remained, besides the ten on output ports, and about 43,600 um2 were recovered. A tie cell that drives an output port keeps its own net, and so does the core's reset synchroniser, which the clock tree stage moves to the tap together with its tie.
 
-The outline is that of releases 1.1 and 1.2 (die 2,888.64 x 1,806.84 um), which the chip's floorplan keeps, so it no longer follows the netlist. With every flop at its scan size and every constant input on a tie cell of its own, the netlist of release 2.0 fills 51.98% of the core, against 51.96% in release 1.2. With the tie cells shared eight to a cell it fills 51.09%, and the spare cells add 0.32% of the core.
+The outline is that of releases 1.1 and 1.2 (die 2,888.64 x 1,806.84 um), which the chip's floorplan keeps, so it no longer follows the netlist. With every flop at its scan size and every constant input on a tie cell of its own, the netlist of release 2.0 fills 51.98% of the core, against 51.96% in release 1.2. With the tie cells shared eight to a cell it would fill 51.09%. Sharing left 1,167 tie cells and the ten on output ports, which give 51.12%, and the spare cells add 0.32% of the core.
 
 Spare cells
 -----------
@@ -675,7 +675,7 @@ Using a spare in a metal-only fix
 
 A fix may use any spare cell of any cluster and the tie nets of its cluster. No cell is added, moved or resized. To use a gate, the fix lifts its dont_touch, moves the inputs it needs from their tie nets to the design's nets and connects the output. Inputs it does not use stay tied, or move to the other tie net of the same cluster, as long as no tie cell drives more than 8 inputs. For example, a missing inversion on one bit is fixed by taking a NAND2's A pin and output, and a register that must hold its value gets a MUX2 in front of its D pin with S on the enable.
 
-To use a flop, the fix connects CLK to a leaf net of the clock tree near the cluster, RESET_B to the reset of the registers around it and D to its logic. SCE either stays low or goes to the scan enable with SCD on the flop's own Q, as the scan stage leaves every unstitched flop. The new sink changes its leaf net, so the fix must time the clock skew and hold again. The flop stays out of the chains unless the fix also relinks one.
+To use a flop, the fix connects CLK to the leaf net of the registers it works with, RESET_B to their reset, D to its logic and SCE to the scan enable with SCD on its own Q, as the scan stage leaves every unstitched flop. The kit's fanout limit of 8 holds on clock nets, so the tree builder puts at most 7 sinks on a leaf, and ``check_spares.py --tree`` fails on a register's leaf net with 8 loads. Every register's leaf therefore has a load free, and the leaf of any register lies within the 150 um of reach plus the 60 um of a leaf cluster from its nearest cluster. Reset nets get no such slack from repair, and about half of them carry 8 loads. A flop without reset takes RESET_B from its cluster's tiehi, which has a load to spare. A flop with reset needs a reset net with a free load, or the cluster's buf_8 inserted into a full one. The new sink changes its leaf net, so the fix must time the clock skew and hold again. The flop stays out of the chains unless the fix also relinks one.
 
 A layout after a fix no longer passes ``check_spares.py`` for the spares it used. The fix lists those cells, and the check is run on the layout before the fix.
 

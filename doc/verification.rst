@@ -89,7 +89,7 @@ The five runs also carry an ``irq`` monitor (``tb/acq_irq_monitor.sv``, added by
      - 1.7 ms
      - 1.6 s
    * - captured_same_cycle
-     - STATUS bit 7 writes and ABORTs timed to reach the core one cycle before, in, and one cycle after the cycle in which a capture completes, one trial each, the last with CAPTURED already set. A set wins over a clear in the same cycle, and an ABORT in the completion cycle wins over the capture. The write times are counted in clk_ahb cycles from a sample edge at a known clk_ahb phase. ``make eco-landing`` runs the same run with a probe bound into ``acq_regs`` and fails unless each write reaches the core in the cycle that its trial names (six trials), and ``make eco-landing-case`` shifts one trial by a clk_ahb cycle, which must fail that trial alone.
+     - STATUS bit 7 writes and ABORTs timed to reach the core one cycle before, in, and one cycle after the cycle in which a capture completes, one trial each, the last with CAPTURED already set. A set wins over a clear in the same cycle, and an ABORT in the completion cycle wins over the capture. The write times are counted in clk_ahb cycles from a sample edge at a known clk_ahb phase. ``make landing`` runs the same run with a probe bound into ``acq_regs`` and fails unless each write reaches the core in the cycle that its trial names (six trials), and ``make landing-case`` shifts one trial by a clk_ahb cycle, which must fail that trial alone.
      - 2.7 ms
      - 1.6 s
    * - captured_sample_race
@@ -447,7 +447,7 @@ What is not checked
 -------------------
 
 - Scan: ``scan_en`` and ``test_mode`` stay low and ``scan_out`` is not observed, because the stitched netlist drives it.
-- Orderings that cannot be placed from the ports: a STATUS write that clears DONE or ERROR in the cycle in which the bit sets, and ABORT in the cycle in which a search or a capture completes. Release 1.2's bench places a STATUS bit 7 write and an ABORT in the cycle in which a capture completes, by timing them from a sample edge, and ``make eco-landing`` confirms each landing from inside the design. The other orderings of this item stay untried.
+- Orderings that cannot be placed from the ports: a STATUS write that clears DONE or ERROR in the cycle in which the bit sets, and ABORT in the cycle in which a search or a capture completes. Release 1.2's bench places a STATUS bit 7 write and an ABORT in the cycle in which a capture completes, by timing them from a sample edge, and ``make landing`` confirms each landing from inside the design. The other orderings of this item stay untried.
 - The latency from ``rf_mark`` to the first bin is checked only through the model comparison, because sample 0 always comes with the mark. Marks within the start synchroniser's delay of START are not tried.
 - Only LANES = 61, and only the first three blocks of a 20-segment search. The 336-block full-period search and its 69.0 ms are not simulated.
 - The exact BLOCK_CYCLES value is checked in the workload only. The other runs check the lower bound.
@@ -459,7 +459,7 @@ What is not checked
 - The contents of the code memory after ``rst_core_n``. :doc:`interface` (Resets) makes them undefined, because the registers on the macro's address and control pins clear asynchronously and can change inside its setup or hold window. The SRAM model of the RTL simulation keeps its words through the reset, and static timing does not check the assertion of the reset against the macro's clock, so neither can show a lost word. The bench follows the rule instead, as described under Testbench and reset_core.
 - Clock gating beyond the search datapath. The clock gating unit test checks the seventeen gates of the search datapath, but not the front end's gate on ``clk_sample``, nor any gate in test mode, and the power figure comes from the workload run alone.
 - The four-state reset check (``tests/xcheck``) sees the ports only, so a register without a reset that no port reads while idle (such as the planted unreset ``accumulate`` of the clock gating test) does not show in it. Up to commit 8470978 it ran only with the clocks running for 100 ns with the resets high before asserting them, and those edges could clear such a register before the check began. Later commits also run it with the resets low from time zero.
-- ``scan_out`` after reset in the final netlists. Each ``scan_out`` pin is the output of its chain's last flop, and where that flop has no reset the pin stays unknown after reset in a four-state simulation. Run on the final netlists of release 1.1 and of the ECO (``make eco-xcheck-netlist``), the four-state check fails on ``scan_out`` alone, in 1,245 samples of each run, in both. It is therefore not among the own checks of ``make signoff``, which run it on the RTL, where the pins are tied. Chip integration must not read ``scan_out`` in functional mode before the chains have been shifted.
+- ``scan_out`` after reset in the final netlists of releases 1.1 and 1.2. Each ``scan_out`` pin was the output of its chain's last flop, and where that flop had no reset the pin stayed unknown after reset in a four-state simulation. Run on those final netlists, the four-state check failed on ``scan_out`` alone, in 1,245 samples of each run. From release 2.0 each ``scan_out`` is gated by ``test_mode``, and ``make xcheck-netlist`` runs the check on the final netlist among the own checks of ``make signoff``, with ``xcheck-netlist-case`` showing it fail on a copy whose gates are held open.
 - Release 1.2's ``irq`` monitor sees a late rise after a flag that the design sets only when a STATUS read follows soon, it accepts any dip within three cycles of a write that clears a flag or an enable, and it runs only in the five ``captured_*`` runs. A trial with it in all twelve runs passed, but the committed bench does not do that.
 - The ``rst_sample_n`` sweep is placed from the fifth clk_sample edge after the last sample, which a simulation found once. The run fails if a change moves the completion out of the sweep, because it then sees one outcome only.
 - clk_sample is stopped a few hundred nanoseconds after CAPTURED sets, when the polling sees it, and not in the cycle in which it sets. START while the clock is held is not tried, and :doc:`interface` does not say what it does.

@@ -31,6 +31,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--picture", help="also draw the spares among the placed cells (ImageMagick MVG)")
+parser.add_argument("--tree", action="store_true",
+                    help="the clock tree is built: every leaf net of a register must have a load to spare")
 arguments = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -182,6 +184,23 @@ for register in registers:
     if distance > REACH_UM:
         fail("register beyond reach", f"{register.getName()} {distance:.1f} um from c{cluster}")
 
+# Free load on every clock leaf
+# A spare flop joins the leaf net of the registers around it, and the kit's fanout limit of
+# 8 holds on clocks, so every net that clocks a register keeps one load free.
+leaf_loads = collections.Counter()
+if arguments.tree:
+    leaf_nets = {}
+    for register in registers:
+        clock = register.findITerm("CLK")
+        net = clock.getNet() if clock is not None else None
+        if net is not None:
+            leaf_nets[net.getName()] = net
+    for name, net in leaf_nets.items():
+        loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+        leaf_loads[loads] += 1
+        if loads >= TIE_FANOUT:
+            fail("clock leaf without a free load", f"{name} has {loads} loads")
+
 # Report
 lines = [f"# Spare cells of {arguments.db}, written by flow/check_spares.py",
          f"# Reach: Euclidean distance from a register's cell centre to the nearest cluster centre "
@@ -202,6 +221,10 @@ if nearest:
     lines.append(f"worst Manhattan distance, not checked: {worst_manhattan[0]} {worst_manhattan[1][1]:.1f} um "
                  f"from c{worst_manhattan[1][2]}")
     summary += f", worst register {worst[1][0]:.1f} um from its cluster (limit {REACH_UM:.0f} um)"
+if arguments.tree:
+    lines.append("clock leaf nets of registers by load count: "
+                 + ", ".join(f"{loads} loads {count}" for loads, count in sorted(leaf_loads.items())))
+    summary += f", {sum(leaf_loads.values())} clock leaf nets with at most {max(leaf_loads, default=0)} loads"
 for kind, details in sorted(findings.items()):
     lines += [f"FAIL {kind}: {detail}" for detail in details]
 with open(arguments.report, "w") as report:

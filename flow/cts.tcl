@@ -104,11 +104,25 @@ foreach sink $sinks {
 # The core's reset synchroniser stands at the tap
 # Placement put it beside rst_core_n, a whole trunk away from the tap, where its clock
 # came 0.8 ns after every other sink's. Its output fans out to the whole core anyway.
+# Its own tie cell, which placement left beside it, goes along.
 foreach sink $free_sinks {
   set inst [$sink getInst]
   if {[string match u_core_reset_sync.* [$inst getName]]} {
     $inst setLocation [expr {$tap_x + 40 * $dbu}] [expr {$tap_y - 20 * $dbu}]
     $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set tie [$driver getInst]
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[$tie getMaster] getName]]} {
+          $tie setLocation [expr {$tap_x + 40 * $dbu}] [expr {$tap_y - 24 * $dbu}]
+          $tie setPlacementStatus PLACED
+        }
+      }
+    }
   }
 }
 
@@ -214,9 +228,10 @@ detailed_placement
 # With -clk_nets the tree builder leaves the trunk alone. A net behind a clock gate gets a
 # tree only when it is listed, so every gated net is listed too. IHP's fanout limit of 8
 # holds on clocks, hence the cluster size. Dummy loads are left out, because a buffer on
-# an SRAM's clock net would make it a trunk. Each cluster of at most 8 sinks within 60 um
+# an SRAM's clock net would make it a trunk. Each cluster of at most 7 sinks within 60 um
 # gets an sg13g2_buf_8. Left to itself the builder put sg13g2_buf_16 there, and those 1,255
-# leaf and branch buffers drew most of the clock network's 61% of the block's power.
+# leaf and branch buffers drew most of the clock network's 61% of the block's power. The
+# eighth load that the fanout limit allows stays free for a spare flop of a later fix.
 set tree_nets [list clk_ahb]
 foreach root $free_roots {
   lappend tree_nets [$root getName]
@@ -233,7 +248,7 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # SRAM clock pins

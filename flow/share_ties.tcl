@@ -2,7 +2,9 @@
 # The floorplan gives every constant input a tie cell of its own, over 7,000 in release 1.2,
 # most of them on the RESET_B pins of flops without reset. Once the cells are placed, the
 # loads of each constant are walked along 40 um strips, and up to eight neighbours within
-# 40 um share one tie cell at their centre. Eight is the kit's fanout limit.
+# 40 um share one tie cell at their centre. Eight is the kit's fanout limit. The core's
+# reset synchroniser keeps a tie of its own, because the clock tree stage moves it to the
+# tap and takes its tie along.
 
 set tie_block [ord::get_db_block]
 set tie_dbu [$tie_block getDbUnitsPerMicron]
@@ -43,10 +45,14 @@ foreach {tie_master_name tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 
   # Strips of 40 um, walked east and west in turn
   set strips [dict create]
+  set groups {}
   foreach load $loads {
+    if {[string match u_core_reset_sync.* [[[lindex $load 0] getInst] getName]]} {
+      lappend groups [list $load]
+      continue
+    }
     dict lappend strips [expr {[lindex $load 2] / $tie_span}] $load
   }
-  set groups {}
   foreach strip [lsort -integer [dict keys $strips]] {
     set order [lsort -integer -index 1 [dict get $strips $strip]]
     if {$strip % 2} {

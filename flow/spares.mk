@@ -1,6 +1,6 @@
 # Spare cells: the own check on the placed and final databases, its planted faults and a picture
 
-.PHONY: check-spares check-spares-final check-spares-case spares-image
+.PHONY: check-spares check-spares-final check-spares-final-case check-spares-case spares-image
 
 check-spares: $(FLOW_BUILD)/place.odb
 	@mkdir -p $(REPORTS)
@@ -8,7 +8,23 @@ check-spares: $(FLOW_BUILD)/place.odb
 
 check-spares-final: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(REPORTS)
-	$(OPENROAD) -no_init -python -exit flow/check_spares.py --db $(FLOW_BUILD)/final.odb --report $(REPORTS)/spares_final.txt
+	$(OPENROAD) -no_init -python -exit flow/check_spares.py --db $(FLOW_BUILD)/final.odb --tree --report $(REPORTS)/spares_final.txt
+
+# The check must reject a copy of the final database in which a clock leaf of seven
+# registers takes an eighth, leaving no load free for a spare flop
+check-spares-final-case: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	$(OPENROAD) -no_init -python -exit tests/cases/spares/full_leaf.py $(FLOW_BUILD)/final.odb \
+	  $(FLOW_BUILD)/cases/full_leaf.odb > $(FLOW_BUILD)/cases/full_leaf_make.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/cases/full_leaf_make.log; exit 1; }
+	@$(OPENROAD) -no_init -python -exit flow/check_spares.py --db $(FLOW_BUILD)/cases/full_leaf.odb --tree \
+	  --report $(FLOW_BUILD)/cases/full_leaf.txt > $(FLOW_BUILD)/cases/full_leaf.log 2>&1; status=$$?; \
+	grep "^check_spares" $(FLOW_BUILD)/cases/full_leaf.log; \
+	net=$$(sed -n 's/^net //p' $(FLOW_BUILD)/cases/full_leaf_make.log); \
+	if [ $$status -eq 1 ] && [ -n "$$net" ] && grep -qF "FAIL clock leaf without a free load: $$net has 8 loads" $(FLOW_BUILD)/cases/full_leaf.txt \
+	  && grep -q "^check_spares: FAIL, clock leaf without a free load 1;" $(FLOW_BUILD)/cases/full_leaf.log; then \
+	  echo "check_spares.py rejected the clock leaf $$net filled to eight loads"; \
+	else echo "check_spares.py did not reject the full clock leaf as it must"; exit 1; fi
 
 # The check must reject a copy of the placed database with one spare input cut from its tie,
 # and one with the cluster taken out that the most registers rely on, each for its own fault

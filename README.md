@@ -67,7 +67,7 @@ Release 1.2 is commit 5df64b1, signed off on run 14 ([runs/14_release.rst](runs/
 
 Release 1.1 is commit 8470978, signed off on run 12 ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). From a clean checkout, `make signoff` built the layout and ran the whole sign-off, which ended SIGNOFF PASS with the lock compared, and the own checks, which all passed. The checkout started at commit d1c1b60 and was fast-forwarded to 8470978 during detailed routing. That commit changes only a case script of the own checks, which no flow stage reads. `make handoff` and `make handoff-readback` then built the hand-off set, whose manifest names 8470978 for each file, and read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. The table's column for release 1.1 gives run 12's figures. Release 1.0 was commit f907563, signed off on run 11 ([runs/11_release.rst](runs/11_release.rst)).
 
-Releases 1.1 and 1.2 are rebuilt from their release commits, each in a clean clone with `build/` linked to an empty folder: `git checkout 8470978`, then `make signoff`, `make handoff` and `make release` for release 1.1 (as run 12 did), and `git checkout 5df64b1`, then `make signoff`, `make handoff` and `make eco-release` for release 1.2, whose `make signoff` builds release 1.1 first and applies the ECO to it (as run 14 did). The lock that `signoff` compares now holds release 1.2's bench with the two runs of commit 9a2fadb, which neither release commit holds in `tb/`. The lock item of such a rebuild should therefore fail where the release runs passed it. This has not been tried.
+Releases 1.1 and 1.2 are rebuilt from their release commits, each in a clean clone with `build/` linked to an empty folder: `git checkout 8470978`, then `make signoff`, `make handoff` and `make release` for release 1.1 (as run 12 did), and `git checkout 5df64b1`, then `make signoff`, `make handoff` and `signoff run signoff/acq_engine_eco.toml -j 12 --release` for release 1.2, whose `make signoff` builds release 1.1 first and applies the ECO to it (as run 14 did). The lock that `signoff` compares now holds release 1.2's bench with the two runs of commit 9a2fadb, which neither release commit holds in `tb/`. `signoff lock` in checkouts of the two commits finds 7 of the 47 locked files changed at 8470978 and 4 at 5df64b1, so the lock item of such a rebuild fails where the release runs passed it. A rebuild is judged instead by its layouts, which came out byte-identical to run 13's on run 14.
 
 Nothing is open against the limits. Some weaknesses stay, each listed where it arises. By our argument, sign-off's surviving mutant (mutant 3) changes no port, which sign-off's prover did not decide, so the top-level bench cannot catch it. The clock gating unit test catches it, but sign-off's mutant check does not run that test ([doc/verification.rst](doc/verification.rst), Mutants). The hand-off LEF has been read at chip level only by a small netlist of one buffer per pin, placed and routed to every pin after the release commit, and the timing model only by a wrapper of the block's own ports ([runs/handoff_readback.rst](runs/handoff_readback.rst)). The four-state reset check of the release checkout ran only with the clocks running before the reset. Its second run, with the resets low from time zero, came in commit ba03cb1 and passed in CI on commit ccdf449, on the same RTL.
 
@@ -87,5 +87,5 @@ Nothing is open against the limits. Some weaknesses stay, each listed where it a
 | constraints/ | `func.sdc`, `shift.sdc` and the grade script `grade.tcl` |
 | flow/ | OpenROAD and Yosys stages under make, floorplan, pin and power-source scripts in Python on OpenDB, the own checks |
 | eco/ | scripts of release 1.2's ECO, kept for a later ECO: the cone copy onto a final database, its register list, the trunk comparison and its picture |
-| signoff/ | sign-off configurations of release 1.1 and of the ECO, the locked limits, the generated power sources and the pending list |
+| signoff/ | sign-off configuration, the locked limits, the generated power sources and the pending list |
 | runs/ | table of runs, a record of each run that decided something, pictures and worst paths |
