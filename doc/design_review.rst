@@ -141,3 +141,60 @@ Release 1.2 adds the capture-complete interrupt as an ECO (:doc:`interface`, STA
      - minor
      - The bench may not reach inside the design, so an own test runs the same bench run with a probe bound into the register unit and fails unless each write reaches the core in the cycle that its trial names.
      - bench run ``captured_same_cycle``; ``make landing`` and its shifted case (``make eco-landing`` until release 1.2)
+
+Release 2.0 respins the block with release 1.2's function in the base layers. Before its first full run, the fold of the ECO into ``rtl/`` and ``tb/``, the buffer and area recovery (synthesis without ABC's buffer pass, shared tie cells, the fixed outline, the clock leaf buffers), the ``scan_out`` gate and the spare-cell plan were reviewed against the requirements by a reviewer who had no part in them, with the placed and globally routed databases of that run to work cases on. These rows are what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - A spare flop cannot be clocked within reach. On the first tree, 482 of the 987 nets that clock registers already had 8 loads, the fanout limit, and for 6 of the 76 spare flops the nearest leaf with a free load was 150 to 289 um away.
+     - serious
+     - The tree builder takes at most 7 sinks a leaf, so the leaf of every register keeps a load free. The specification says how a fix clocks a spare flop and where its reset comes from.
+     - ``check-spares-final`` (``check_spares.py --tree``) and ``check-spares-final-case`` (a leaf filled to eight)
+   * - R4-2
+     - The tree stage moves the core's reset synchroniser to the tap after the tie cells are shared, and its D pin's tie net, shared with two RESET_B pins of the bin reader, grew to 1.9 mm.
+     - minor
+     - The synchroniser keeps a tie cell of its own, which the tree stage moves along with it.
+     - ``check-ties`` on the final database and its planted far load
+   * - R4-3
+     - The README rebuilt release 1.2 with ``make eco-release``, which commit 5df64b1 does not have.
+     - minor
+     - The README gives the command that run 14 used.
+     - README, Release
+   * - R4-4
+     - ``signoff lock`` in checkouts of the release commits finds 7 of 47 locked files changed at 8470978 and 4 at 5df64b1, while the README only expected the lock item to fail.
+     - minor
+     - The README gives the measured result, and a rebuild is judged by its layouts.
+     - README, Release
+   * - R4-5
+     - The verification notes and the design review still named ``make eco-landing`` and ``make eco-xcheck-netlist``, the README listed the deleted ECO configuration, and nothing said how ``eco/eco_apply.py`` runs without ``eco/eco.mk``.
+     - minor
+     - Names corrected, and ``eco/README.rst`` says how the kept scripts run and where their make rules are (commit 5df64b1).
+     - text
+   * - R4-6
+     - The integration notes gave run 12's chain lengths (6,243 flops), and release 2.0 has 6,245.
+     - minor
+     - The table follows the respin's ``scan_chains.txt``.
+     - run 15 record
+   * - R4-7
+     - With ``scan_out`` held low by ``test_mode`` in the functional SDC, the hand-off Liberty models have no arc to ``scan_out``, and the read-back skips a port that both views leave unconstrained.
+     - minor
+     - The integration notes say that shift paths are timed on the flat netlist with the shift SDC.
+     - sign-off timing in mode ``shift``
+   * - R4-8
+     - The specification cited a run record that did not exist yet.
+     - minor
+     - The record is committed with the run.
+     - ``runs/15_respin.rst``
+   * - R4-9
+     - Two figures of the specification were off: 51.09% assumes ties shared exactly eight to a cell (1,167 shared and 10 on ports give 51.12%), and release 1.2's final database has 7,170 tie cells, not 7,180.
+     - minor
+     - Wording corrected.
+     - none needed

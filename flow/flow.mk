@@ -227,6 +227,26 @@ xcheck-netlist-case: $(VIEWS)/$(DESIGN_TOP).v
 	  echo "the four-state check rejected the netlist with its scan_out gates held open"; \
 	else echo "the four-state check did not reject the ungated scan_out as it must"; exit 1; fi
 
+# Shared tie cells on the final database: at most 8 loads and 100 um a net, and a copy in
+# which the westmost tiehi's net takes a load of the eastmost must fail for that net
+.PHONY: check-ties check-ties-case
+check-ties: $(FLOW_BUILD)/final.odb
+	$(OPENROAD) -no_init -python -exit flow/check_ties.py --db $(FLOW_BUILD)/final.odb --report $(REPORTS)/ties.txt
+
+check-ties-case: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	$(OPENROAD) -no_init -python -exit tests/cases/ties/far_load.py $(FLOW_BUILD)/final.odb \
+	  $(FLOW_BUILD)/cases/far_load.odb > $(FLOW_BUILD)/cases/far_load_make.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/cases/far_load_make.log; exit 1; }
+	@$(OPENROAD) -no_init -python -exit flow/check_ties.py --db $(FLOW_BUILD)/cases/far_load.odb \
+	  --report $(FLOW_BUILD)/cases/far_load.txt > $(FLOW_BUILD)/cases/far_load.log 2>&1; status=$$?; \
+	grep "^check_ties" $(FLOW_BUILD)/cases/far_load.log; \
+	net=$$(sed -n 's/^net //p' $(FLOW_BUILD)/cases/far_load_make.log); \
+	if [ $$status -eq 1 ] && [ -n "$$net" ] && grep -q "^FAIL $$net spans " $(FLOW_BUILD)/cases/far_load.log \
+	  && [ $$(grep -c "^FAIL" $(FLOW_BUILD)/cases/far_load.log) -eq 1 ]; then \
+	  echo "check_ties.py rejected the tie net $$net with a far load"; \
+	else echo "check_ties.py did not reject the far load alone as it must"; exit 1; fi
+
 # Buffers and delay cells by origin at each stage, and by unit at the end
 .PHONY: buffer-census
 buffer-census: $(FLOW_BUILD)/final.odb
