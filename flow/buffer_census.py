@@ -24,7 +24,7 @@ ORIGINS = [
     ("port buffers", r"(input|output)\d+$"),
     ("placement repair", r"(place|fanout|wire|load_slew|split|max_length|rebuffer)\d+$"),
     ("scan stitching", r"scan_(in|out)_"),
-    ("clock tree", r"(clk|clkbuf|clkload|cts)"),
+    ("clock tree", r"(clk|clkbuf|clkload|cts|clone_\d+_clk)"),
     ("SRAM input hold", r"sram_input"),
     ("hold repair", r"hold\d+$"),
     ("spare cells", r"spare_"),
