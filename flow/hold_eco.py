@@ -1,4 +1,4 @@
-# Hold repair as an ECO on a routed database, one corner a session (ROUTE_CORNER)
+# Timing repair as an ECO on a routed database, one corner a session (ROUTE_CORNER)
 
 import os
 import sys
@@ -13,6 +13,7 @@ from openroad import Design, Tech
 source = os.environ["ECO_INPUT"]
 target = os.environ["ECO_OUTPUT"]
 margin = os.environ.get("ECO_HOLD_MARGIN", "0.05")
+setup_margin = os.environ.get("ECO_SETUP_MARGIN", "0.05")
 
 tech = Tech()
 design = Design(tech)
@@ -33,9 +34,14 @@ tcl(f"read_spef {build}/{os.path.splitext(source)[0]}_{corner}.spef")
 before = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
 
 # Repair with every cell in place
-# scan_en stays free, so shift links are repaired too.
+# scan_en stays free, so shift links are repaired too. At the slow corner setup comes
+# first: the tree stage's hold repair can put delay cells on a driver's net ahead of a
+# long branch (run 15: 1.3 ns on combiner 0's cell register into the detector's squares).
+# Buffers stay, because a removed buffer would merge two routed nets.
 tcl("remove_fillers")
 tcl("global_route -start_incremental")
+if corner == "slow":
+    tcl(f"repair_timing -setup -setup_margin {setup_margin} -skip_buffer_removal -skip_gate_cloning -max_buffer_percent 1")
 tcl(f"repair_timing -hold -hold_margin {margin} -max_buffer_percent 2")
 
 changed = [inst for inst in block.getInsts()

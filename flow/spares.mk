@@ -60,4 +60,4 @@ spares-image: $(FLOW_BUILD)/place.odb flow/check_spares.py
 	$(OPENROAD) -no_init -python -exit flow/check_spares.py --db $(FLOW_BUILD)/place.odb --report $(REPORTS)/spares_place.txt \
 	  --picture $(FLOW_BUILD)/spares.mvg > $(LOGS)/spares_image.log 2>&1 || { tail $(LOGS)/spares_image.log; exit 1; }
 	convert mvg:$(FLOW_BUILD)/spares.mvg -resize 1000x $(FLOW_BUILD)/spares.png
-	convert $(FLOW_BUILD)/spares.png -colors 32 PNG8:runs/spares.png
+	convert $(FLOW_BUILD)/spares.png -colors 32 PNG8:runs/15_spares.png
