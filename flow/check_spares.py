@@ -185,18 +185,20 @@ for register in registers:
         fail("register beyond reach", f"{register.getName()} {distance:.1f} um from c{cluster}")
 
 # Free load on every clock leaf
-# A spare flop joins the leaf net of the registers around it, and the kit's fanout limit of
-# 8 holds on clocks, so every net that clocks a register keeps one load free.
+# A spare flop joins the leaf net of the flops around it, and the kit's fanout limit of 8
+# holds on clocks, so every net that clocks a flop keeps one load free. Antenna diodes are
+# no fanout, and the nets that feed clock gates take no spare flop.
 leaf_loads = collections.Counter()
 if arguments.tree:
     leaf_nets = {}
     for register in registers:
         clock = register.findITerm("CLK")
         net = clock.getNet() if clock is not None else None
-        if net is not None:
+        if net is not None and register.getMaster().getName().startswith("sg13g2_sdf"):
             leaf_nets[net.getName()] = net
     for name, net in leaf_nets.items():
-        loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+        loads = sum(1 for iterm in net.getITerms()
+                    if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna"))
         leaf_loads[loads] += 1
         if loads >= TIE_FANOUT:
             fail("clock leaf without a free load", f"{name} has {loads} loads")

@@ -16,7 +16,8 @@ for inst in block.getInsts():
     if net is not None:
         leaves.setdefault(net.getName(), (net, []))[1].append(inst)
 full = sorted(name for name, (net, members) in leaves.items()
-              if sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) == 7)
+              if sum(1 for iterm in net.getITerms() if iterm.isInputSignal()
+                     and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna")) == 7)
 donors = sorted(name for name, (net, members) in leaves.items() if name not in full and len(members) > 1)
 if not full or not donors:
     sys.exit("full_leaf: no leaf of seven loads, or no other leaf to take a register from")

@@ -1,12 +1,12 @@
 # Larvikite-ACQ
 
-Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. From release 1.2 it also raises an interrupt when a capture completes, so that the receiver can switch its RF front end off for the search. The block, `acq_engine`, is one flat level of about 51,000 cells and eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
+Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. From release 1.2 it also raises an interrupt when a capture completes, so that the receiver can switch its RF front end off for the search. The block, `acq_engine`, is one flat level of about 46,500 cells and eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
 
-![acq_engine after routing (run 12, release 1.1)](runs/routed.png)
+![acq_engine after routing (run 15, release 2.0 respin)](runs/routed.png)
 
-Release 1.2 is signed off (run 14, [runs/14_release.rst](runs/14_release.rst)). It carries the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database. The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and a hold ECO on the routed database meets hold at every corner without touching a clock net.
+Release 1.2 is the released layout (run 14, [runs/14_release.rst](runs/14_release.rst)). It carries the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database. The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and timing ECOs on the routed database meet setup and hold at every corner without touching a clock net.
 
-The main branch now holds release 2.0, a respin that puts release 1.2's function into the base layers. Its RTL and bench are release 1.2's, with the ECO's patches applied, and its flow builds the whole layout again. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
+The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 15 built it and ran the whole sign-off ([runs/15_respin.rst](runs/15_respin.rst)). Release 2.0 has not yet been built from a clean checkout, so it is not released. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
 
 ## RTL freeze
 
@@ -55,7 +55,7 @@ It runs the model tests and a check that the committed test cases equal a fresh 
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs the design off. The misses it reports stand in `signoff/pending` with their figures, next to the misses of the own checks.
 
-Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end, the search datapath, the reset release orders and the clock gating, about 5 minutes), `make release` (`signoff run --release` on the built layout, 26 minutes on run 12), `make runs-image` (the pictures in `runs/`).
+Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end, the search datapath, the reset release orders and the clock gating, about 5 minutes), `make release` (`signoff run --release` on the built layout, 26 minutes on run 12), `make runs-image` (the pictures in `runs/`), `make -f flow/flow.mk spares-image` (the spare cells among the placed cells, `runs/15_spares.png`), `make unit-map` (the units as placed, `doc/floorplan_units.png`), and `make -f flow/flow.mk footprint-record FOOTPRINT_DB=...` (the footprint record, from the pin stage of a release's checkout).
 
 ## Hand-off
 
