@@ -4,7 +4,9 @@
 # loads of each constant are walked along 40 um strips, and up to eight neighbours within
 # 40 um share one tie cell at their centre. Eight is the kit's fanout limit. The core's
 # reset synchroniser keeps a tie of its own, because the clock tree stage moves it to the
-# tap and takes its tie along.
+# tap and takes its tie along. So does every SRAM pin: the kit's strict antenna deck counts
+# no tie cell as a diode, and on run 15 two shared ties of eight SRAM BIST address pins read
+# a ratio of 240 against 200, where one tie a pin had passed in every earlier release.
 
 set tie_block [ord::get_db_block]
 set tie_dbu [$tie_block getDbUnitsPerMicron]
@@ -47,7 +49,8 @@ foreach {tie_master_name tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set strips [dict create]
   set groups {}
   foreach load $loads {
-    if {[string match u_core_reset_sync.* [[[lindex $load 0] getInst] getName]]} {
+    set load_inst [[lindex $load 0] getInst]
+    if {[string match u_core_reset_sync.* [$load_inst getName]] || [[$load_inst getMaster] isBlock]} {
       lappend groups [list $load]
       continue
     }
