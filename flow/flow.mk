@@ -213,14 +213,15 @@ scan-shift-case: $(FLOW_BUILD)/final.odb
 	else echo "the scan shift did not reject the cut chain as it must"; exit 1; fi
 
 # Four-state reset check on the final netlist, and a copy with the scan_out gates held open
-# must fail on scan_out, whose chain ends are flops without reset
+# must fail on scan_out, whose chain ends are flops without reset. VIEWS is defined further
+# down, after make has read these prerequisites, so the path is written out.
 .PHONY: xcheck-netlist xcheck-netlist-case
-xcheck-netlist: $(VIEWS)/$(DESIGN_TOP).v
-	XCHECK_OUT=$(FLOW_BUILD)/xcheck/netlist tests/xcheck/run.sh $(VIEWS)/$(DESIGN_TOP).v
+xcheck-netlist: $(FLOW_BUILD)/views/$(DESIGN_TOP).v
+	XCHECK_OUT=$(FLOW_BUILD)/xcheck/netlist tests/xcheck/run.sh $(FLOW_BUILD)/views/$(DESIGN_TOP).v
 
-xcheck-netlist-case: $(VIEWS)/$(DESIGN_TOP).v
+xcheck-netlist-case: $(FLOW_BUILD)/views/$(DESIGN_TOP).v
 	@mkdir -p $(FLOW_BUILD)/cases
-	$(PYTHON) tests/cases/xcheck/ungate_scan_out.py $(VIEWS)/$(DESIGN_TOP).v $(FLOW_BUILD)/cases/ungated_scan_out.v
+	$(PYTHON) tests/cases/xcheck/ungate_scan_out.py $(FLOW_BUILD)/views/$(DESIGN_TOP).v $(FLOW_BUILD)/cases/ungated_scan_out.v
 	@XCHECK_OUT=$(FLOW_BUILD)/xcheck/ungated tests/xcheck/run.sh $(FLOW_BUILD)/cases/ungated_scan_out.v \
 	  > $(FLOW_BUILD)/cases/ungated_scan_out.log 2>&1; status=$$?; grep "^XCHECK" $(FLOW_BUILD)/cases/ungated_scan_out.log; \
 	if [ $$status -ne 0 ] && [ $$(grep -c "^XCHECK FAIL .*scan_out" $(FLOW_BUILD)/cases/ungated_scan_out.log) -ge 2 ]; then \
