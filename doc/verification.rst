@@ -177,6 +177,11 @@ Clock gating
 
 Six runs power up in the six release orders of the three resets, with the resets asserted from time zero, and stay idle and then serve bus traffic. One run loads the code memory and runs two searches, and requires the accumulate gate to open on each of the 1,023 bins and every checked gate to open at least once. Three runs pull ``rst_core_n`` low in mid-search while the accumulate or hold gate is open, for 47.3 ns, 1 us and 3.1 ns, and require every gate to be closed four cycles after the release. The script also builds a copy of the RTL in which the bin reader's ``accumulate`` register has no reset, which is the change of the surviving mutant 3 (see Mutants), and requires the power-up run and the three mid-search reset runs to fail by a check. With the RTL of commit 7103836 (unchanged since 075d2bc) all ten runs passed and the four planted-fault runs failed as required, in 59 s on 4 cores. The pin gates of buffers 1 to 4 are only seen closed, since a one-segment capture never reaches those buffers, and ABORT, a reset during the capture and ``scan_en`` are not exercised here.
 
+Results of run 15 (release 2.0 respin)
+--------------------------------------
+
+Run 15 built release 2.0 at commit 8e012e5 in the working build folder (:doc:`../runs/15_respin`). The whole sign-off with ``--record`` ended SIGNOFF PASS with 28 checks passed and none failed (lock N/A, since the build folder's checkout had no lock beside it, and record N/A, since the run wrote it). Setup is +0.247 ns at the slow corner and hold +0.051 ns at the fast corner, IR drop 0.08%, power 5.790 mW, and both goals of the respin hold (cell area 804,046 um2, power). On the final database the own checks passed: the floorplan, the footprint against release 1.2's record, the clock insertion delay and skew (2.224 ns, 0.494 ns), the scan shift through all ten chains and their ends, the trunk report, the four-state check on the RTL and on the final netlist, the spare cells with a free load on every flop's clock leaf, the shared tie nets, the power sources, the unit tests, the landing check and the route summary, each with its planted case. Two did not. The strict antenna deck finds two shared tie nets of SRAM pins at a ratio of 240 against 200, and the hand-off read-back finds the timing model's hold at three AHB inputs 28.3 ps better than the flat netlist's at the slow corner, against a tolerance of 20 ps (both in ``signoff/pending``). Three own checks first failed on run 15 for faults of their own, which were fixed and run again on the same database: the reset order unit test still expected release 1.1's two IRQ_ENABLE bits, ``make xcheck-netlist`` named its netlist before make knew the views folder, and ``check_spares.py --tree`` counted antenna diodes and clock-gate nets as leaf loads.
+
 Results of release 1.2 (run 14)
 -------------------------------
 

@@ -147,12 +147,21 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean
      - layouts byte-identical to run 13's; 247 cells added, 36 removed, 861 nets rerouted; insertion 2.235 ns, skew 0.493 ns
+   * - 15
+     - 8e012e5
+     - release 2.0 respin in the working build: flow to GDS and views, whole sign-off with ``--record`` (SIGNOFF PASS), own checks, ``make handoff`` and its read-back
+     - +0.247
+     - 0
+     - +0.051
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC as in the record
+     - core 5.12 mm2, cells 804,046 um2 with 1,216 spare cells (release 1.2: 844,750 um2); power 5.790 mW; strict antenna deck 2 nets over, hand-off model 28.3 ps off at three AHB inputs
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
 The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 12. A later RTL change needs a reason from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. It holds run 12's figures, written by a whole sign-off with ``--record`` on run 12's build from a checkout at commit 9291ade (SIGNOFF PASS, :doc:`12_scan_ends`, Recording run), and under the name ``acq_engine_eco`` the ECO's figures of run 13, written by its whole sign-off with ``--record`` (SIGNOFF PASS, :doc:`13_eco`).
+``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. Under ``acq_engine`` it holds run 15's figures, written by its whole sign-off with ``--record`` on run 15's build (:doc:`15_respin`), and under ``acq_engine_eco`` release 1.2's figures of run 13 (SIGNOFF PASS, :doc:`13_eco`), which no configuration of the main tree reads now.
 
 Records:
 
@@ -169,4 +178,5 @@ Records:
 - :doc:`12_scan_ends` (run 12, release 1.1)
 - :doc:`13_eco` (run 13, the ECO of release 1.2)
 - :doc:`14_release` (run 14, release 1.2)
+- :doc:`15_respin` (run 15, release 2.0 respin)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)

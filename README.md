@@ -6,7 +6,7 @@ Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. I
 
 Release 1.2 is the released layout (run 14, [runs/14_release.rst](runs/14_release.rst)). It carries the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database. The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and timing ECOs on the routed database meet setup and hold at every corner without touching a clock net.
 
-The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 15 built it and ran the whole sign-off ([runs/15_respin.rst](runs/15_respin.rst)). Release 2.0 has not yet been built from a clean checkout, so it is not released. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
+The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 15 built it, and its whole sign-off ended SIGNOFF PASS with both goals of the respin met, 40,704 um2 of cells and 0.094 mW below release 1.2 ([runs/15_respin.rst](runs/15_respin.rst)). Two own checks failed on it and stand in `signoff/pending`: the strict antenna deck on two shared tie nets of SRAM pins, which a later commit gives their own ties again, and the hand-off timing model at three AHB inputs. Release 2.0 has not yet been built from a clean checkout, so it is not released. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
 
 ## RTL freeze
 
@@ -14,34 +14,34 @@ The RTL was frozen at commit 075d2bc, after the detector's exclusion rules were 
 
 ## Targets and results
 
-The table follows release 1.2 as run 14 built it from a clean checkout of commit 5df64b1: release 1.1 (RTL of commit 075d2bc, frozen, flow of commit 8470978), rebuilt with run 12's figures, and the ECO on its final database ([runs/14_release.rst](runs/14_release.rst)). Run 14's layouts are byte-identical to run 13's ([runs/13_eco.rst](runs/13_eco.rst)), and every figure below came out the same on both. Timing, IR drop, power, DRC and LVS are the sign-off command's on the ECO's final database, which ended SIGNOFF PASS. The base column gives release 1.1's figures (run 12) where they differ. `runs/signoff.csv` holds both releases' recorded figures.
+The table follows release 2.0 as run 15 built it at commit 8e012e5 in the working build folder, not yet from a clean checkout ([runs/15_respin.rst](runs/15_respin.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's on its final database, which ended SIGNOFF PASS. The base column gives release 1.2's figures (run 14). `runs/signoff.csv` holds run 15's figures under `acq_engine`, written by that sign-off with `--record`, and release 1.2's under `acq_engine_eco`.
 
-| target | limit | release 1.2 (run 14) | release 1.1 (run 12) | status |
+| target | limit | release 2.0 (run 15) | release 1.2 (run 14) | status |
 |---|---|---|---|---|
 | block throughput (bench_block_cycles) | at most 21,500 cycles | 20,524 | 20,524 | met (bench) |
 | full-period search | under 70 ms | 336 blocks x 20,524 cycles = 69.0 ms, computed | same | met by calculation |
-| cells | about 30,000 planned; sign-off size 60,000 | 37,163 logic cells and 8,993 ABC buffers in the patched synthesis, 6,245 flops, 26 clock gates; 51,402 placed cells and 8 macros, fill aside | 37,073 and 8,994 at synthesis, 6,243 flops; 51,192 placed cells | over the plan, see the specification |
-| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1), unchanged by the ECO | 51.96% at the floorplan, 54.16% in the final database | met |
+| cells | about 30,000 planned; sign-off size 60,000 | 37,163 logic cells at synthesis, without buffers, 6,245 flops, 26 clock gates; 46,507 placed cells with 1,216 spares, and 8 macros, fill aside | 37,163 logic cells and 8,993 ABC buffers at synthesis; 51,402 placed cells | over the plan, see the specification |
+| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1) and every pin as in release 1.2 (`flow/footprint.py`); 51.98% at the floorplan with a tie cell for each constant input, 51.44% with the ties shared and the spares added | 51.96% at the floorplan | met |
 | die area (goal) | at most 5,225,000 um2 | 5,219,310 um2 | same | met |
-| setup, every mode and corner | no negative slack | +0.163 ns at the slow corner (func, clk_core) | +0.201 ns | met |
-| hold, every mode and corner | no negative slack | +0.219 ns slow, +0.143 ns typical, +0.053 ns fast | +0.219, +0.143, +0.053 ns | met |
+| cell area (goal of the respin) | at most release 1.2's 844,750 um2, spares included | 804,046 um2, 53.40% of the core | 844,750 um2 | met (sign-off goal) |
+| power (goal of the respin) | at most release 1.2's 5.884 mW on the same workload | 5.790 mW at the typical corner, averaged over the bench's workload run, capture included | 5.884 mW | met (sign-off goal) |
+| setup, every mode and corner | no negative slack | +0.247 ns at the slow corner (func, clk_core), after the routed database's timing ECO | +0.163 ns | met |
+| hold, every mode and corner | no negative slack | +0.234 ns slow, +0.159 ns typical, +0.051 ns fast (func); +0.051 ns worst of every mode | +0.219, +0.143, +0.055 ns; +0.053 ns | met |
 | slew, capacitance, fanout | the Liberty and SDC limits | none over, every mode and corner | same | met |
-| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.235 ns, 0.493 ns over 5,978 sinks (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's `clock_latency_ns`, which counts differently (doc/specification.rst, Core clock insertion delay and skew), 2.014 ns | 2.234 ns, 0.491 ns over 5,976 sinks | met (own check) |
-| static IR drop | at most 3% per rail | 0.08% on VDD and 0.09% on VSS, with sources only at the 456 assumed TopMetal2 crossings of each rail | same | met |
-| power | recorded | 5.88 mW at the typical corner, averaged over the bench's workload run, capture included | 5.87 mW | recorded |
-| trunk segments off Metal4/Metal5 or below double width | zero | 0, every one of the 457 trunk nets with the trunk rule, and every trunk net's rule, driver, pins and wires identical to release 1.1's (`eco/trunk_compare.py`) | 0 | met (own check) |
+| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.224 ns, 0.494 ns over 5,978 sinks (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's `clock_latency_ns`, which counts differently (doc/specification.rst, Core clock insertion delay and skew), 2.005 ns | 2.235 ns, 0.493 ns | met (own check) |
+| static IR drop | at most 3% per rail | 0.08% worst rail, with sources only at the 456 assumed TopMetal2 crossings of each rail | 0.09% | met |
+| trunk segments off Metal4/Metal5 or below double width | zero | 0 of 4,239 segments, 523 trunk nets all with the trunk rule | 0, 457 nets | met (own check) |
 | DRC | clean | clean on every deck, the six extra decks included | same | met |
 | LVS | clean | matched, with the SRAMs as the kit's black boxes | same | met |
-| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) passed with no marker | same | met |
-| router violations, overflow | zero | 0 in the ECO's routing and in the hold ECO; sign-off's routing check passed | 0, 0 | met |
-| scan | ten chains, shift through each | 10 chains (chain 7 with 748 flops, the others as before); the shift passed through all ten on the ECO's final netlist, and each chain starts and ends at the flop nearest its pin | chain 7 with 746 flops | met (own check) |
-| line and branch coverage | 90% each | 98.66%, 97.97% (patched RTL) | 98.7%, 98.0% | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (patched RTL) | same | met |
-| ECO: frozen against release 1.1 | outline, pins, pin order, placement, clock tree unchanged but for what the patch replaces | 36 swept cells and 2 new sinks on one leaf clock net, as listed; nothing moved or resized | | met (sign-off) |
-| ECO: cells added, nets rerouted (own targets) | at most 271 and 1,084 | 247, 861 | | met (sign-off goals) |
-| ECO: equivalence | the final netlist equal to the patched RTL's synthesis | proved register by register, with `scan_en` at 0 | | met (sign-off) |
+| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) finds 2 nets at a ratio of 240 against 200, shared ties of SRAM pins | 0; strict deck clean | open (own check, pending) |
+| router violations, overflow | zero | 0 in routing and in the routed database's timing ECO; sign-off's routing check passed | 0, 0 | met |
+| scan | ten chains, shift through each | 10 chains (746 flops in each on clk_core, 177 and 100), spare flops in none; the shift passed through all ten on the final netlist, each chain starts and ends at the flop nearest its pin, and every `scan_out` is low after reset in functional mode (four-state check on the final netlist) | chain 7 with 748 flops; `scan_out` unknown after reset | met (own checks) |
+| spare cells | a cluster within 150 um of every register | 76 clusters, 16,134 um2; worst register 141.5 um; every flop's clock leaf with a load free | none | met (own check) |
+| line and branch coverage | 90% each | 98.66%, 97.97% | same | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same | met |
+| equivalence | the final netlist equal to the RTL's synthesis | proved register by register, with `scan_en` at 0 | same | met (sign-off) |
 
-Runs 6 to 8 each ran the whole sign-off to its verdict line, and run 8 ended SIGNOFF OPEN with one hold miss of 0.6 ps and 461 trunk segments off Metal4 and Metal5 ([runs/runs.rst](runs/runs.rst)). Runs 9 and 10 changed detailed routing and added the hold ECO as a stage ([runs/09_trunks_first.rst](runs/09_trunks_first.rst)). The trunks are routed alone with Metal4 as the lowest routing layer, so that each reaches its pins by a via stack, and are held as obstructions while the other nets are routed. The hold ECO repairs hold from extracted parasitics at the slow and then the fast corner and reroutes only the nets it touches, with every other net held. Run 10's sign-off failed only on a stale row of `signoff/pending`, which was then removed. Run 11 is the release run of 1.0 from a clean checkout. Run 12, the release run of 1.1, stitches each scan chain from the flop nearest its scan_in pin to the one nearest its scan_out pin ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). Run 13 made release 1.2's ECO on release 1.1's final database, and run 14 is the release run of 1.2 ([runs/14_release.rst](runs/14_release.rst)).
+Runs 6 to 8 each ran the whole sign-off to its verdict line, and run 8 ended SIGNOFF OPEN with one hold miss of 0.6 ps and 461 trunk segments off Metal4 and Metal5 ([runs/runs.rst](runs/runs.rst)). Runs 9 and 10 changed detailed routing and added the hold ECO as a stage ([runs/09_trunks_first.rst](runs/09_trunks_first.rst)). The trunks are routed alone with Metal4 as the lowest routing layer, so that each reaches its pins by a via stack, and are held as obstructions while the other nets are routed. The hold ECO repairs hold from extracted parasitics at the slow and then the fast corner and reroutes only the nets it touches, with every other net held. Run 10's sign-off failed only on a stale row of `signoff/pending`, which was then removed. Run 11 is the release run of 1.0 from a clean checkout. Run 12, the release run of 1.1, stitches each scan chain from the flop nearest its scan_in pin to the one nearest its scan_out pin ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). Run 13 made release 1.2's ECO on release 1.1's final database, and run 14 is the release run of 1.2 ([runs/14_release.rst](runs/14_release.rst)). Run 15 is the first build of release 2.0 ([runs/15_respin.rst](runs/15_respin.rst)).
 
 ## Checks
 
