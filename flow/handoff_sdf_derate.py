@@ -6,7 +6,13 @@ The derates file holds the set_timing_derate calls that grade.tcl made, one a li
 delays of the clock network's cells take the -clock factors, every other cell delay the -data
 ones, and wire delays the -net_delay ones. With --side late each minimum value takes the
 early factor and each maximum the late one; with --side early both take the early factor.
-Timing checks are left as they are, since the grade derates none.
+
+Timing checks are not derated, since the grade derates none. Each hold-type check (HOLD,
+REMOVAL) takes its minimum value in both places, though. write_sdf computes the maximum one
+from the late slews, and the timer reads that maximum into a hold check once delays come
+from an SDF, while the flat netlist's hold check takes the value from the early slews. On
+release 2.0's run 15 that left the model's hold at ahb_hready 28.3 ps better than the flat
+netlist's (HOLD (negedge D) of u_ahb_slave.state[0] at -0.239 against -0.267 ns).
 """
 
 import argparse
@@ -15,6 +21,7 @@ import sys
 
 VALUE = r"-?[\d.]+(?:[eE][-+]?\d+)?"
 TRIPLE = re.compile(rf"\(({VALUE})?:({VALUE})?:({VALUE})?\)")
+HOLD_CHECK = re.compile(r"^\s*\((HOLD|REMOVAL)\s")
 
 
 def read_derates(path):
@@ -74,7 +81,18 @@ def main():
         return TRIPLE.sub(scaled, line)
 
     instance = None
-    counts = {"cell": 0, "net": 0, "clock cells": 0}
+    def early_check(line):
+        def early(match):
+            low = match.group(1)
+            if low is None:
+                sys.exit(f"handoff_sdf_derate: a hold check without a minimum value: '{line.strip()}'")
+            return f"({low}:{low}:{low})" if match.group(2) else f"({low}::{low})"
+        new, found = TRIPLE.subn(early, line)
+        if found != 1:
+            sys.exit(f"handoff_sdf_derate: cannot read the hold check '{line.strip()}'")
+        return new
+
+    counts = {"cell": 0, "net": 0, "clock cells": 0, "hold checks": 0}
     with open(args.sdf) as sdf, open(args.out, "w") as out:
         for line in sdf:
             match = re.search(r"\(INSTANCE\s*([^)]*)\)", line)
@@ -89,13 +107,16 @@ def main():
                 driver = source.rsplit("/", 1)[0] if "/" in source else ""
                 line = scale(line, "clock" if driver in clock_cells else "data", "net")
                 counts["net"] += 1
+            elif HOLD_CHECK.match(line):
+                line = early_check(line)
+                counts["hold checks"] += 1
             out.write(line)
-    if counts["cell"] == 0 or counts["net"] == 0:
-        sys.exit(f"handoff_sdf_derate: no IOPATH or INTERCONNECT line in {args.sdf}")
+    if counts["cell"] == 0 or counts["net"] == 0 or counts["hold checks"] == 0:
+        sys.exit(f"handoff_sdf_derate: no IOPATH, INTERCONNECT or hold check line in {args.sdf}")
     if clock_cells and counts["clock cells"] == 0:
         sys.exit(f"handoff_sdf_derate: no clock cell of {args.clock_cells} found in {args.sdf}")
     print(f"handoff_sdf_derate: {args.out}, {args.side} side, {counts['cell']} cell and {counts['net']} wire delays, "
-          f"{counts['clock cells']} clock cells, factors "
+          f"{counts['clock cells']} clock cells, {counts['hold checks']} hold checks at their minimum, factors "
           + " ".join(f"{side}/{name}/{kind} {value:g}" for (side, name, kind), value in sorted(factors.items())))
 
 

@@ -248,6 +248,6 @@ Sign-off and own checks
 The own checks ran beside sign-off. The unit tests stopped the first set: the reset order test's register model kept release 1.1's two IRQ_ENABLE bits, so it failed 36 of 37 sequences on IRQ_ENABLE's new bit 2, and make then left out every layout check. With the model at three bits (37 of 37, the planted bridge fault still caught in 32 of 36) the set ran again. ``make xcheck-netlist`` then stopped on a netlist path that make had read before its folder was defined, and ``check_spares.py --tree`` failed on the two clock-gate group nets at the tap, whose eight loads include an antenna diode. Both were fixed and run again by hand on the same database: the four-state check passed on the final netlist and failed on the copy with its ``scan_out`` gates held open, and the spare check passed with 1,055 flop leaves of at most 7 loads and failed on the planted eighth sink. Every other own check passed with its planted case, except these:
 
 - The strict antenna deck found two nets over the limit at a ratio of 240 against 200, at four gates of SB4's BIST address pins. They are shared tie nets, each tying 8 SRAM pins, and the deck counts no tie cell as a diode. Commit 5eb2247 gives every SRAM pin a tie of its own again, as in releases 1.1 and 1.2, which costs about 11,700 um2 on this placement. It has not been routed yet.
-- ``make handoff`` wrote the hand-off set, and its read-back passed the LEF against the GDS, the footprint of the hand-off LEF and the chip-level route to 178 of 178 pins. The timing model's hold at ahb_hready, ahb_hsel and ahb_htrans[1] came out 28.3 ps better than the flat netlist's at the slow corner, against a tolerance of 20 ps (17.9 ps at the same ports in release 1.2), so the model check failed, and its planted case failed with it. The fast corner, where hold binds, agrees within 7.8 ps. The cause is not found.
+- ``make handoff`` wrote the hand-off set, and its read-back passed the LEF against the GDS, the footprint of the hand-off LEF and the chip-level route to 178 of 178 pins. The timing model's hold at ahb_hready, ahb_hsel and ahb_htrans[1] came out 28.3 ps better than the flat netlist's at the slow corner, against a tolerance of 20 ps (17.9 ps at the same ports in release 1.2), so the model check failed, and its planted case failed with it. The fast corner, where hold binds, agrees within 7.8 ps. The cause was found after the run. The flat path from ahb_hready to ``u_ahb_slave.state[0]`` took the flop's hold time as -0.239 ns, and the same path on the SDF that the model is characterised from took -0.267 ns, the maximum value of the SDF's ``(HOLD (negedge D) ...)`` triple, which ``write_sdf`` computes from the late slews. ``flow/handoff_sdf_derate.py`` now writes each hold and removal check with its minimum value in both places. With that, both corners' models were written again from run 15's hand-off database in a scratch folder, and the model check passed: at most 4.2 ps of hold difference (``ahb_hrdata[23]``) and 11.1 ps of setup difference (``ahb_hrdata[28]``) at the slow corner, -4.9 ps and 5.8 ps at the fast one, with the three AHB inputs within 0.1 ps. The planted case then failed on res_ready alone, as it must.
 
 Not run on run 15: ``make signoff`` from a clean checkout (the own checks ran in two sets and three checks by hand), ``signoff run --release``, and the lock comparison. The ties of the SRAM pins changed after the run, so the next run must repeat the flow from the spare stage on.

@@ -6,7 +6,7 @@ Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. I
 
 Release 1.2 is the released layout (run 14, [runs/14_release.rst](runs/14_release.rst)). It carries the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database. The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and timing ECOs on the routed database meet setup and hold at every corner without touching a clock net.
 
-The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 15 built it, and its whole sign-off ended SIGNOFF PASS with both goals of the respin met, 40,704 um2 of cells and 0.094 mW below release 1.2 ([runs/15_respin.rst](runs/15_respin.rst)). Two own checks failed on it and stand in `signoff/pending`: the strict antenna deck on two shared tie nets of SRAM pins, which a later commit gives their own ties again, and the hand-off timing model at three AHB inputs. Release 2.0 has not yet been built from a clean checkout, so it is not released. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
+The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 15 built it, and its whole sign-off ended SIGNOFF PASS with both goals of the respin met, 40,704 um2 of cells and 0.094 mW below release 1.2 ([runs/15_respin.rst](runs/15_respin.rst)). Two own checks failed on it: the strict antenna deck on two shared tie nets of SRAM pins, which a later commit gives their own ties again (still in `signoff/pending` until a run shows it), and the hand-off timing model at three AHB inputs, whose cause (the hold checks of the SDF the model is characterised from) is fixed and passed again on run 15's database. Release 2.0 has not yet been built from a clean checkout, so it is not released. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
 
 ## RTL freeze
 
