@@ -37,10 +37,14 @@ before = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts(
 # scan_en stays free, so shift links are repaired too. At the slow corner setup comes
 # first: the tree stage's hold repair can put delay cells on a driver's net ahead of a
 # long branch (run 15: 1.3 ns on combiner 0's cell register into the detector's squares).
-# Buffers stay, because a removed buffer would merge two routed nets.
+# Buffers stay, because a removed buffer would merge two routed nets. Slew, capacitance
+# and fanout come first at the slow corner, with 5% of margin: on the build of commit
+# 83813fb an sg13g2_a221oi_1 in the detector drove 161 um of wire to one NAND2 at 1.04 ns
+# against the SDC's 1.0 ns, which sign-off's electrical check failed.
 tcl("remove_fillers")
 tcl("global_route -start_incremental")
 if corner == "slow":
+    tcl("repair_design -slew_margin 5 -cap_margin 5")
     tcl(f"repair_timing -setup -setup_margin {setup_margin} -skip_buffer_removal -skip_gate_cloning -max_buffer_percent 1")
 tcl(f"repair_timing -hold -hold_margin {margin} -max_buffer_percent 2")
 
