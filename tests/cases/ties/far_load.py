@@ -19,7 +19,12 @@ ties = sorted((inst for inst in block.getInsts()
                and tie_net(inst) is not None), key=lambda inst: inst.getBBox().xMin())
 if len(ties) < 2:
     sys.exit("far_load: fewer than two tiehi cells")
-near, far = tie_net(ties[0]), tie_net(ties[-1])
+# The load comes from a shared net, so that the net it leaves keeps a load: from commit
+# 5eb2247 the ties of SRAM pins, which lie furthest east, have one load each.
+shared = [inst for inst in ties if sum(iterm.isInputSignal() for iterm in tie_net(inst).getITerms()) >= 2]
+if not shared or shared[-1] is ties[0]:
+    sys.exit("far_load: no shared tiehi net apart from the westmost")
+near, far = tie_net(ties[0]), tie_net(shared[-1])
 load = sorted((iterm for iterm in far.getITerms() if iterm.isInputSignal()),
               key=lambda iterm: iterm.getInst().getName())[0]
 load.disconnect()
