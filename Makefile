@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/acq_engine.toml
 
-.PHONY: all ci model cases-check unit xcheck landing landing-case function early logic signoff release own-checks
+.PHONY: own-layout-checks all ci model cases-check unit xcheck landing landing-case function early logic signoff release own-checks
 
 all: place
 
@@ -63,8 +63,12 @@ runs-image: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 	convert $(FLOW_BUILD)/placed.png -resize 800x runs/placed.png
 	convert $(FLOW_BUILD)/routed.png -resize 1000x runs/routed.png
 
-# The project's own checks on the final layout, each with its bad input
-own-checks: model cases-check unit xcheck landing landing-case
+# The project's own checks on the final layout, each with its bad input. The layout checks
+# are a target of their own, so that a failed model or unit test under make -k leaves them
+# running (on a machine without pytest, the model test once stopped every layout check).
+own-checks: model cases-check unit xcheck landing landing-case own-layout-checks
+
+own-layout-checks:
 	$(MAKE) -f flow/flow.mk -k check-floorplan check-floorplan-case check-floorplan-final \
 	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case trunk-report trunk-report-case \
 	  check-footprint check-footprint-case xcheck-netlist xcheck-netlist-case check-spares check-spares-case check-spares-final check-spares-final-case check-ties check-ties-case \
