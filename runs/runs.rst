@@ -156,6 +156,15 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC as in the record
      - core 5.12 mm2, cells 804,046 um2 with 1,216 spare cells (release 1.2: 844,750 um2); power 5.790 mW; strict antenna deck 2 nets over, hand-off model 28.3 ps off at three AHB inputs
+   * - 16
+     - fb092ca (flow), 40e3e36 (own checks)
+     - release 2.0 candidate from a clean checkout: ``make signoff`` (SIGNOFF PASS, lock compared), own checks, ``make release`` SIGNOFF PASS; hand-off not run
+     - +0.282
+     - 0
+     - +0.052
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean
+     - cells 815,800 um2, 53.63%; power 5.792 mW; insertion 2.228 ns, skew 0.491 ns; strict antenna deck 2 nets at ratio 240
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
@@ -179,4 +188,5 @@ Records:
 - :doc:`13_eco` (run 13, the ECO of release 1.2)
 - :doc:`14_release` (run 14, release 1.2)
 - :doc:`15_respin` (run 15, release 2.0 respin)
+- :doc:`16_release` (run 16, release 2.0 candidate)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)
