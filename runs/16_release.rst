@@ -1,7 +1,7 @@
 Run 16: release 2.0 candidate from a clean checkout
 ===================================================
 
-A clean clone with ``build/`` linked to an empty folder, on a newly set-up machine. ``make signoff`` ran from commit fb092ca (flow scripts as at commit 25bb60c, 8 threads for each flow stage). Its own checks stopped at the model test because pytest was not installed on that machine, and make then left out every layout check. Commit 40e3e36 (a Makefile change only; no flow stage reads it) made the layout checks a target of their own. With pytest installed, ``make -k own-checks`` ran again on the same build. ``make release`` then ran on that build. ``make handoff`` and ``make handoff-readback`` were not run on this build.
+A clean clone with ``build/`` linked to an empty folder, on a newly set-up machine. ``make signoff`` ran from commit fb092ca (flow scripts as at commit 25bb60c, 8 threads for each flow stage). Its own checks stopped at the model test because pytest was not installed on that machine, and make then left out every layout check. Commit 40e3e36 (a Makefile change only; no flow stage reads it) made the layout checks a target of their own. With pytest installed, ``make -k own-checks`` ran again on the same build. ``make release`` then ran on that build, followed by ``make handoff`` and ``make handoff-readback`` in the same checkout at commit 76fb755.
 
 Results
 -------
@@ -81,4 +81,15 @@ On the second pass, every own check passed and rejected its planted case, except
 
 - The strict antenna deck failed with 18 markers on two nets, worst ratio 240 against 200 (220 tolerated). The nets are tie_L_LO_898_net (SB4, A_BIST_ADDR[2]) and tie_L_LO_226_net (SB1, A_BIST_ADDR[2]), each a tie cell of its own on one SRAM pin. SB4's net is 1.44 um of Metal2 from a tie beside the pin (read from the final database). The kit's layouts of both SRAMs, run alone through the same deck, gave no markers. So the ratio comes from the pin's gate inside the SRAM with the tie and its stub added. Release 1.2 passed this deck with a longer wire on the same pin. The cause has not been found. One remedy not yet tried is an antenna diode beside the tie of each tie net into an SRAM pin, as a scripted ECO on the routed database. It is still open.
 
-Not run on this build: ``make handoff`` and its read-back (on run 15's hand-off database, the model check passed after commit 3b443e3), the unit map and the layout pictures.
+Hand-off
+--------
+
+``make handoff`` wrote the hand-off set and ``make handoff-readback`` passed, each planted case failing as it must:
+
+- LEF against GDS: outline and 180 pins, largest difference 0.000 um.
+- Timing model against the flat netlist, slow corner: 175 ports; largest setup difference +11.4 ps (ahb_hrdata[28]) and largest hold difference +4.2 ps (ahb_hrdata[14]).
+- The same at the fast corner: +5.8 ps (res_data[30]) and -5.0 ps (res_data[40]).
+- Chip-level route: 178 of 178 block pins.
+- Footprint of the hand-off LEF against release 1.2's record.
+
+Not run on this build: the unit map and the layout pictures.

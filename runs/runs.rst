@@ -158,7 +158,7 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - core 5.12 mm2, cells 804,046 um2 with 1,216 spare cells (release 1.2: 844,750 um2); power 5.790 mW; strict antenna deck 2 nets over, hand-off model 28.3 ps off at three AHB inputs
    * - 16
      - fb092ca (flow), 40e3e36 (own checks)
-     - release 2.0 candidate from a clean checkout: ``make signoff`` (SIGNOFF PASS, lock compared), own checks, ``make release`` SIGNOFF PASS; hand-off not run
+     - release 2.0 candidate from a clean checkout: ``make signoff`` (SIGNOFF PASS, lock compared), own checks, ``make release`` SIGNOFF PASS, ``make handoff`` and its read-back passed
      - +0.282
      - 0
      - +0.052

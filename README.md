@@ -63,7 +63,7 @@ Other targets: `make place` (the flow to placement, each stage rerun only when i
 
 ## Release
 
-Release 2.0 is not released yet. Run 16 ([runs/16_release.rst](runs/16_release.rst)) built it from a clean checkout of commit fb092ca with `make signoff`. The whole sign-off ended SIGNOFF PASS with the lock compared, and `make release` (`--release`) on that build also ended SIGNOFF PASS. Figures: 815,800 um2 of cells against release 1.2's 844,750, 5.792 mW against 5.884, setup +0.282 ns, hold +0.052 ns at the fast corner, insertion 2.228 ns and skew 0.491 ns. The own strict antenna deck still fails on two SRAM tie nets at ratio 240 (`signoff/pending`). `make handoff` and its read-back have not run on that build. Until both are done, the README's target table still follows run 15.
+Release 2.0 is not released yet. Run 16 ([runs/16_release.rst](runs/16_release.rst)) built it from a clean checkout of commit fb092ca with `make signoff`. The whole sign-off ended SIGNOFF PASS with the lock compared, and `make release` (`--release`) on that build also ended SIGNOFF PASS. Figures: 815,800 um2 of cells against release 1.2's 844,750, 5.792 mW against 5.884, setup +0.282 ns, hold +0.052 ns at the fast corner, insertion 2.228 ns and skew 0.491 ns. The own strict antenna deck still fails on two SRAM tie nets at ratio 240 (`signoff/pending`). `make handoff` and its read-back passed on that build: the model is within 11.4 ps of the flat netlist, and the route reaches 178 of 178 pins. Until the strict antenna miss is closed, the README's target table still follows run 15.
 
 Release 1.2 is commit 5df64b1, signed off on run 14 ([runs/14_release.rst](runs/14_release.rst)). Its base is release 1.1 (commit 8470978, run 12). From a clean checkout, `make signoff` rebuilt release 1.1, applied the ECO and ran both whole sign-offs, which ended SIGNOFF PASS, and both sets of own checks, which all passed. Release 1.1's and the ECO's layouts came out byte-identical to run 13's. `make handoff` then built the hand-off set from the ECO database, with 5df64b1 in its manifest for each file, and `make handoff-readback` read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine_eco.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. The release's bench had the three ECO runs of commit 5df64b1. Commit 9a2fadb later added two runs and an `irq` monitor, which passed on the same ECO netlists but were not part of the release's sign-off. The ECO's own weaknesses are listed in [runs/13_eco.rst](runs/13_eco.rst): half of the cells it adds are synthesis buffers copied with the cones, its new cells are spread along the lines between the registers they connect, and `scan_out` is unknown after reset in the final netlists of both releases, which the four-state check shows when it is run on them.
 
