@@ -335,14 +335,15 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTE
 VIEWS := $(FLOW_BUILD)/views
 ROUTE_SCRIPTS := flow/route_load.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: groute droute hold-eco finish views scan-ends scan-ends-case trunk-report trunk-report-case route-summary check-clock-final power-sources
+.PHONY: groute droute hold-eco antenna-eco finish views scan-ends scan-ends-case trunk-report trunk-report-case route-summary check-clock-final power-sources
 
 # Defined ahead of the rules that name it, since make expands a rule's prerequisites as it reads them
 FINAL_TIMING := $(foreach corner,slow fast,$(REPORTS)/final_timing_$(corner).txt)
 
 groute: $(FLOW_BUILD)/groute.odb
 droute: $(FLOW_BUILD)/routed.odb
-hold-eco: $(FLOW_BUILD)/final.odb
+hold-eco: $(FLOW_BUILD)/eco_fast.odb
+antenna-eco: $(FLOW_BUILD)/final.odb
 finish: $(FLOW_BUILD)/final.gds
 views: $(FINAL_TIMING) $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).sdc \
        $(foreach corner,slow fast,$(VIEWS)/$(DESIGN_TOP)_$(corner).lib $(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
@@ -396,12 +397,21 @@ $(DROUTE_TIMING): $(REPORTS)/droute_timing_%.txt: $(FLOW_BUILD)/routed.odb flow/
 $(STAMPS)/hold_eco.sha256: $(FLOW_BUILD)/routed.odb FORCE
 	$(call content_stamp,$(FLOW_BUILD)/routed.odb flow/hold_eco.py flow/held_wires.py flow/route_timing.tcl $(ROUTE_SCRIPTS))
 
-$(FLOW_BUILD)/final.odb: $(STAMPS)/hold_eco.sha256 $(DROUTE_TIMING)
+$(FLOW_BUILD)/eco_fast.odb: $(STAMPS)/hold_eco.sha256 $(DROUTE_TIMING)
 	$(call route_python_session,hold_eco_slow,flow/hold_eco.py,ECO_INPUT=routed.odb ECO_OUTPUT=eco_slow.odb ROUTE_CORNER=slow)
 	$(call route_session,eco_slow_timing_fast,flow/route_timing.tcl,ROUTE_DB=eco_slow.odb ROUTE_CORNER=fast)
 	$(call route_python_session,hold_eco_fast,flow/hold_eco.py,ECO_INPUT=eco_slow.odb ECO_OUTPUT=eco_fast.odb ROUTE_CORNER=fast)
-	cp $(FLOW_BUILD)/eco_fast.def $(FLOW_BUILD)/final.def
-	cp $(FLOW_BUILD)/eco_fast.odb $@
+
+# Antenna diodes at the SRAM inputs whose nets the kit's deck would read over its limit once
+# the SRAM's own metal is added, on the routed database after the timing ECO; its output is
+# the final database
+$(STAMPS)/antenna_eco.sha256: $(FLOW_BUILD)/eco_fast.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/eco_fast.odb $(FLOW_BUILD)/eco_fast.def flow/antenna_eco.py flow/held_wires.py $(ROUTE_SCRIPTS) $(KIT_VIEWS))
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/antenna_eco.sha256
+	$(call route_python_session,antenna_eco,flow/antenna_eco.py,ECO_INPUT=eco_fast.odb ECO_OUTPUT=eco_antenna.odb)
+	cp $(FLOW_BUILD)/eco_antenna.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_BUILD)/eco_antenna.odb $@
 
 $(FINAL_TIMING): $(REPORTS)/final_timing_%.txt: $(FLOW_BUILD)/final.odb flow/route_timing.tcl $(ROUTE_SCRIPTS)
 	$(call route_session,final_timing_$*,flow/route_timing.tcl,ROUTE_DB=final.odb ROUTE_CORNER=$*)

@@ -104,6 +104,25 @@ def hold_eco(logs, corner):
     return lines
 
 
+def antenna_eco(logs):
+    path = logs / "antenna_eco.log"
+    text = read(path)
+    inputs = last_match(r"^antenna_eco: (\d+) SRAM inputs, \d+ nets over", text, path)
+    diodes = last_match(r"^antenna_eco: \d+ SRAM inputs, (\d+) nets over", text, path)
+    lines = [f"antenna ECO SRAM inputs estimated {inputs}", f"antenna ECO diodes {diodes}"]
+    if diodes == "0":
+        return lines
+    rerouted = last_match(r"^antenna_eco: (\d+) nets routed again", text, path)
+    worst = last_match(r"^antenna_eco: \d+ diodes placed, worst (\S+) um from their pin", text, path)
+    violations = last_match(r"Number of violations = (\d+)", text, path)
+    antennas = last_match(r"Found (\d+) net violations", text, path)
+    lines.append(f"antenna ECO nets routed again {rerouted}")
+    lines.append(f"antenna ECO worst diode distance to its pin um {worst}")
+    lines.append(f"antenna ECO router violations {violations}")
+    lines.append(f"antenna ECO antenna nets {antennas}")
+    return lines
+
+
 def timing(reports, stage):
     lines = []
     for corner in ("slow", "fast"):
@@ -139,9 +158,10 @@ def main():
         sections += detailed_route(logs)
         sections += timing(reports, "droute")
         sections += hold_eco(logs, "slow") + hold_eco(logs, "fast")
+        sections += antenna_eco(logs)
         sections += timing(reports, "final")
         sections += runtimes(reports, ["groute", "groute_repair", "droute_trunks", "droute", "hold_eco_slow",
-                                       "hold_eco_fast"])
+                                       "hold_eco_fast", "antenna_eco"])
     except Missing as fault:
         print(f"route_summary: FAIL {fault}")
         sys.exit(1)
