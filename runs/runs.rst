@@ -165,6 +165,15 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean
      - cells 815,800 um2, 53.63%; power 5.792 mW; insertion 2.228 ns, skew 0.491 ns; strict antenna deck 2 nets at ratio 240
+   * - 17
+     - c91e71d (flow to the hold ECO), 7a32852 (antenna ECO, sign-off, own checks, hand-off)
+     - release 2.0 with antenna diodes at 22 SRAM inputs, in the working checkout from an empty build folder: ``make signoff`` (SIGNOFF PASS, lock compared), own checks all passed, ``make handoff`` and its read-back passed, ``make release`` SIGNOFF PASS
+     - +0.282
+     - 0
+     - +0.052
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
+     - cells 815,920 um2; power 5.790 mW; insertion 2.223 ns, skew 0.491 ns
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
@@ -189,4 +198,5 @@ Records:
 - :doc:`14_release` (run 14, release 1.2)
 - :doc:`15_respin` (run 15, release 2.0 respin)
 - :doc:`16_release` (run 16, release 2.0 candidate)
+- :doc:`17_release` (run 17, release 2.0 with antenna diodes at SRAM inputs)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)

@@ -2,11 +2,11 @@
 
 Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. From release 1.2 it also raises an interrupt when a capture completes, so that the receiver can switch its RF front end off for the search. The block, `acq_engine`, is one flat level of about 46,500 cells and eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
 
-![acq_engine after routing (run 15, release 2.0 respin)](runs/routed.png)
+![acq_engine after routing (run 17, release 2.0)](runs/routed.png)
 
 Release 1.2 is the released layout (run 14, [runs/14_release.rst](runs/14_release.rst)). It carries the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database. The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and timing ECOs on the routed database meet setup and hold at every corner without touching a clock net.
 
-The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 15 built it, and its whole sign-off ended SIGNOFF PASS with both goals of the respin met, 40,704 um2 of cells and 0.094 mW below release 1.2 ([runs/15_respin.rst](runs/15_respin.rst)). Two own checks failed on it: the strict antenna deck on two shared tie nets of SRAM pins, which a later commit gives their own ties again (still in `signoff/pending` until a run shows it), and the hand-off timing model at three AHB inputs, whose cause (the hold checks of the SDF the model is characterised from) is fixed and passed again on run 15's database. Release 2.0 has not yet been built from a clean checkout, so it is not released. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
+The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 17 built it with antenna diodes at 22 SRAM inputs, and its whole sign-off ended SIGNOFF PASS with both goals of the respin met, 28,830 um2 of cells and 0.094 mW below release 1.2, and every own check passed ([runs/17_release.rst](runs/17_release.rst)). Run 16 built release 2.0 from a clean checkout before the antenna diodes. Run 17 was built in a working checkout, so release 2.0 at its current commit has not been built from a clean checkout yet. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
 
 ## RTL freeze
 
@@ -14,27 +14,27 @@ The RTL was frozen at commit 075d2bc, after the detector's exclusion rules were 
 
 ## Targets and results
 
-The table follows release 2.0 as run 15 built it at commit 8e012e5 in the working build folder, not yet from a clean checkout ([runs/15_respin.rst](runs/15_respin.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's on its final database, which ended SIGNOFF PASS. The base column gives release 1.2's figures (run 14). `runs/signoff.csv` holds run 15's figures under `acq_engine`, written by that sign-off with `--record`, and release 1.2's under `acq_engine_eco`.
+The table follows release 2.0 as run 17 built it at commit 7a32852 in the working checkout from an empty build folder ([runs/17_release.rst](runs/17_release.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's on its final database, which ended SIGNOFF PASS with the lock compared. The base column gives release 1.2's figures (run 14). `runs/signoff.csv` holds run 15's figures under `acq_engine`, written by that sign-off with `--record`, which run 17's sign-off compared against and passed, and release 1.2's under `acq_engine_eco`.
 
-| target | limit | release 2.0 (run 15) | release 1.2 (run 14) | status |
+| target | limit | release 2.0 (run 17) | release 1.2 (run 14) | status |
 |---|---|---|---|---|
 | block throughput (bench_block_cycles) | at most 21,500 cycles | 20,524 | 20,524 | met (bench) |
 | full-period search | under 70 ms | 336 blocks x 20,524 cycles = 69.0 ms, computed | same | met by calculation |
-| cells | about 30,000 planned; sign-off size 60,000 | 37,163 logic cells at synthesis, without buffers, 6,245 flops, 26 clock gates; 46,507 placed cells with 1,216 spares, and 8 macros, fill aside | 37,163 logic cells and 8,993 ABC buffers at synthesis; 51,402 placed cells | over the plan, see the specification |
-| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1) and every pin as in release 1.2 (`flow/footprint.py`); 51.98% at the floorplan with a tie cell for each constant input, 51.44% with the ties shared and the spares added | 51.96% at the floorplan | met |
+| cells | about 30,000 planned; sign-off size 60,000 | 37,173 cells at synthesis (sign-off's count), without buffers; 1,216 spares and 22 antenna diodes placed, and 8 macros | 37,163 logic cells and 8,993 ABC buffers at synthesis; 51,402 placed cells | over the plan, see the specification |
+| outline | rectangle 1.6:1, 52% starting utilization | die 2,888.64 x 1,806.84 um (1.599:1) and every pin as in release 1.2 (`flow/footprint.py`); 51.98% at the floorplan with a tie cell for each constant input | 51.96% at the floorplan | met |
 | die area (goal) | at most 5,225,000 um2 | 5,219,310 um2 | same | met |
-| cell area (goal of the respin) | at most release 1.2's 844,750 um2, spares included | 804,046 um2, 53.40% of the core | 844,750 um2 | met (sign-off goal) |
-| power (goal of the respin) | at most release 1.2's 5.884 mW on the same workload | 5.790 mW at the typical corner, averaged over the bench's workload run, capture included | 5.884 mW | met (sign-off goal) |
-| setup, every mode and corner | no negative slack | +0.247 ns at the slow corner (func, clk_core), after the routed database's timing ECO | +0.163 ns | met |
-| hold, every mode and corner | no negative slack | +0.234 ns slow, +0.159 ns typical, +0.051 ns fast (func); +0.051 ns worst of every mode | +0.219, +0.143, +0.055 ns; +0.053 ns | met |
+| cell area (goal of the respin) | at most release 1.2's 844,750 um2, spares included | 815,920 um2 | 844,750 um2 | met (sign-off goal) |
+| power (goal of the respin) | at most release 1.2's 5.884 mW on the same workload | 5.790 mW at the typical corner, averaged over the bench's workload run, capture included (clock network 3.493, registers 1.866, combinational 0.345, macros 0.085) | 5.884 mW | met (sign-off goal) |
+| setup, every mode and corner | no negative slack | +0.282 ns at the slow corner (func, clk_core), after the routed database's timing ECO | +0.163 ns | met |
+| hold, every mode and corner | no negative slack | +0.233 ns slow, +0.052 ns fast in the flow's own timing of the final database; +0.052 ns worst of every mode and corner in sign-off | +0.219, +0.143, +0.055 ns; +0.053 ns | met |
 | slew, capacitance, fanout | the Liberty and SDC limits | none over, every mode and corner | same | met |
-| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.224 ns, 0.494 ns over 5,978 sinks (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's `clock_latency_ns`, which counts differently (doc/specification.rst, Core clock insertion delay and skew), 2.005 ns | 2.235 ns, 0.493 ns | met (own check) |
-| static IR drop | at most 3% per rail | 0.08% worst rail, with sources only at the 456 assumed TopMetal2 crossings of each rail | 0.09% | met |
-| trunk segments off Metal4/Metal5 or below double width | zero | 0 of 4,239 segments, 523 trunk nets all with the trunk rule | 0, 457 nets | met (own check) |
+| core insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.223 ns, 0.491 ns over 5,978 sinks (`flow/clock_report.tcl`, extracted with the slow corner's capacitance scale, slow corner with the grade, trunk derate spread removed); sign-off's clock check passed (it counts differently, doc/specification.rst, Core clock insertion delay and skew) | 2.235 ns, 0.493 ns | met (own check) |
+| static IR drop | at most 3% per rail | 0.08% VDD, 0.07% VSS, with sources only at the 456 assumed TopMetal2 crossings of each rail | 0.09% | met |
+| trunk segments off Metal4/Metal5 or below double width | zero | 0 of 4,247 segments, 523 trunk nets all with the trunk rule | 0, 457 nets | met (own check) |
 | DRC | clean | clean on every deck, the six extra decks included | same | met |
 | LVS | clean | matched, with the SRAMs as the kit's black boxes | same | met |
-| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) finds 2 nets at a ratio of 240 against 200, shared ties of SRAM pins | 0; strict deck clean | open (own check, pending) |
-| router violations, overflow | zero | 0 in routing and in the routed database's timing ECO; sign-off's routing check passed | 0, 0 | met |
+| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck (`flow/strict_antenna.sh`) finds no marker, with antenna diodes at 22 SRAM inputs (`flow/antenna_eco.py`); before them it found 2 address nets at ratios of 240 and 220 | 0; strict deck clean | met |
+| router violations, overflow | zero | 0 in routing, in the routed database's timing ECO and in the antenna ECO; sign-off's routing check passed | 0, 0 | met |
 | scan | ten chains, shift through each | 10 chains (746 flops in each on clk_core, 177 and 100), spare flops in none; the shift passed through all ten on the final netlist, each chain starts and ends at the flop nearest its pin, and every `scan_out` is low after reset in functional mode (four-state check on the final netlist) | chain 7 with 748 flops; `scan_out` unknown after reset | met (own checks) |
 | spare cells | a cluster within 150 um of every register | 76 clusters, 16,134 um2; worst register 141.5 um; every flop's clock leaf with a load free | none | met (own check) |
 | line and branch coverage | 90% each | 98.66%, 97.97% | same | met |
@@ -49,7 +49,7 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
     make -j3 ci
 
-It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with the spare cells placed and its constraint, floorplan, footprint and spare-cell checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 31c8509 in 8 minutes 15 seconds, and of commit 8c1d459 in 11 minutes 43 seconds with a routing run beside it. Before release 2.0 it also ran release 1.2's bench on a patched copy, and it passed on commit 9a2fadb in 10 minutes 33 seconds with release 1.2's sign-off DRC running beside it.
+It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with the spare cells placed and its constraint, floorplan, footprint and spare-cell checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 31c8509 in 8 minutes 15 seconds, of commit 7a32852 in about 10 minutes with a whole sign-off running beside it, and of commit 8c1d459 in 11 minutes 43 seconds with a routing run beside it. Before release 2.0 it also ran release 1.2's bench on a patched copy, and it passed on commit 9a2fadb in 10 minutes 33 seconds with release 1.2's sign-off DRC running beside it.
 
 `make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` at `-j 12` with the own checks beside it. It fails if either fails. On run 14, the release run of 1.2, it took 3 hours 22 minutes from a clean checkout, with release 1.2's ECO and its own sign-off after release 1.1's flow ([runs/14_release.rst](runs/14_release.rst)). On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation on the RTL and on the final netlist, the landing check of the same-cycle bench trials (`make landing`), the unit tests (the reset release orders and the clock gating among them), the check that the committed power sources match the grid, the footprint against release 1.2's record (`flow/footprint.py`), the spare cells and their reach (`flow/check_spares.py`, with a free load on every clock leaf on the final database) and the shared tie nets (`flow/check_ties.py`). Each has a target that runs it on a planted bad input and passes only if it fails there. After sign-off, `make signoff` sums sign-off's power table by class and by unit (`make power-classes`), and `make buffer-census` counts the buffers of each stage by origin.
 
@@ -63,7 +63,7 @@ Other targets: `make place` (the flow to placement, each stage rerun only when i
 
 ## Release
 
-Release 2.0 is not released yet. Run 16 ([runs/16_release.rst](runs/16_release.rst)) built it from a clean checkout of commit fb092ca with `make signoff`. The whole sign-off ended SIGNOFF PASS with the lock compared, and `make release` (`--release`) on that build also ended SIGNOFF PASS. Figures: 815,800 um2 of cells against release 1.2's 844,750, 5.792 mW against 5.884, setup +0.282 ns, hold +0.052 ns at the fast corner, insertion 2.228 ns and skew 0.491 ns. The own strict antenna deck still fails on two SRAM tie nets at ratio 240 (`signoff/pending`). `make handoff` and its read-back passed on that build: the model is within 11.4 ps of the flat netlist, and the route reaches 178 of 178 pins. Until the strict antenna miss is closed, the README's target table still follows run 15.
+Release 2.0 is not released yet. Run 17 ([runs/17_release.rst](runs/17_release.rst)) built commit 7a32852 in the working checkout from an empty build folder, with the flow up to the hold ECO run at commit c91e71d, whose files for those stages are the same. `make signoff` ended SIGNOFF PASS with 30 passed and the lock compared, and every own check passed, the strict antenna deck among them with no marker. `make handoff` and its read-back passed on a copy of that build in a clean clone of 7a32852: LEF against GDS exact, the model within 11.4 ps of the flat netlist, and the route reaching 178 of 178 pins. `make release` (`signoff run --release`) on that build then ended SIGNOFF PASS with 30 passed, the lock compared and `signoff/pending` empty. Figures: 815,920 um2 of cells against release 1.2's 844,750, 5.790 mW against 5.884, setup +0.282 ns, hold +0.052 ns at the fast corner, insertion 2.223 ns and skew 0.491 ns. Run 16 ([runs/16_release.rst](runs/16_release.rst)) built release 2.0 from a clean checkout of commit fb092ca, before the antenna ECO, and passed sign-off and `--release` there, with the strict antenna deck failing on two SRAM address nets. The release still needs a run from a clean checkout of 7a32852 or later: `make signoff`, `make handoff`, `make handoff-readback` and `make release`.
 
 Release 1.2 is commit 5df64b1, signed off on run 14 ([runs/14_release.rst](runs/14_release.rst)). Its base is release 1.1 (commit 8470978, run 12). From a clean checkout, `make signoff` rebuilt release 1.1, applied the ECO and ran both whole sign-offs, which ended SIGNOFF PASS, and both sets of own checks, which all passed. Release 1.1's and the ECO's layouts came out byte-identical to run 13's. `make handoff` then built the hand-off set from the ECO database, with 5df64b1 in its manifest for each file, and `make handoff-readback` read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine_eco.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. The release's bench had the three ECO runs of commit 5df64b1. Commit 9a2fadb later added two runs and an `irq` monitor, which passed on the same ECO netlists but were not part of the release's sign-off. The ECO's own weaknesses are listed in [runs/13_eco.rst](runs/13_eco.rst): half of the cells it adds are synthesis buffers copied with the cones, its new cells are spread along the lines between the registers they connect, and `scan_out` is unknown after reset in the final netlists of both releases, which the four-state check shows when it is run on them.
 
