@@ -182,7 +182,9 @@ Results of run 15 (release 2.0 respin)
 
 Run 15 built release 2.0 at commit 8e012e5 in the working build folder (:doc:`../runs/15_respin`). The whole sign-off with ``--record`` ended SIGNOFF PASS with 28 checks passed and none failed (lock N/A, since the build folder's checkout had no lock beside it, and record N/A, since the run wrote it). Setup is +0.247 ns at the slow corner and hold +0.051 ns at the fast corner, IR drop 0.08%, power 5.790 mW, and both goals of the respin hold (cell area 804,046 um2, power). On the final database the own checks passed: the floorplan, the footprint against release 1.2's record, the clock insertion delay and skew (2.224 ns, 0.494 ns), the scan shift through all ten chains and their ends, the trunk report, the four-state check on the RTL and on the final netlist, the spare cells with a free load on every flop's clock leaf, the shared tie nets, the power sources, the unit tests, the landing check and the route summary, each with its planted case. Two did not. The strict antenna deck finds two shared tie nets of SRAM pins at a ratio of 240 against 200, and the hand-off read-back finds the timing model's hold at three AHB inputs 28.3 ps better than the flat netlist's at the slow corner, against a tolerance of 20 ps (both in ``signoff/pending`` at the time). The model's difference came from the hold checks of the SDF that the model is characterised from, and after the fix both corners' models from run 15's database agree within 4.9 ps of hold (:doc:`../runs/15_respin`). Three own checks first failed on run 15 for faults of their own, which were fixed and run again on the same database: the reset order unit test still expected release 1.1's two IRQ_ENABLE bits, ``make xcheck-netlist`` named its netlist before make knew the views folder, and ``check_spares.py --tree`` counted antenna diodes and clock-gate nets as leaf loads.
 
-Run 17 built release 2.0 at commit 7a32852 in the working checkout from an empty build folder, with antenna diodes at 22 SRAM inputs (:doc:`../runs/17_release`). The whole sign-off ended SIGNOFF PASS with 30 checks passed and the lock compared. Every own check passed on its final database and rejected its planted case, the strict antenna deck among them with no marker (it had failed on two SRAM address nets on runs 15 and 16). The hand-off read-back passed on a copy of that build. No run of 7a32852 or later from a clean checkout has been made.
+Run 17 built release 2.0 at commit 7a32852 in the working checkout from an empty build folder, with antenna diodes at 22 SRAM inputs (:doc:`../runs/17_release`). The whole sign-off ended SIGNOFF PASS with 30 checks passed and the lock compared. Every own check passed on its final database and rejected its planted case, the strict antenna deck among them with no marker (it had failed on two SRAM address nets on runs 15 and 16). The hand-off read-back passed on a copy of that build.
+
+Run 18 is release 2.0, built from a clean checkout of commit 29cebac (:doc:`../runs/18_release`). Its final DEF is byte-identical to run 17's. ``make signoff`` ended SIGNOFF PASS with 30 checks passed and the lock compared, every own check passed and rejected its planted case (the strict antenna deck with no marker), ``make handoff`` and ``make handoff-readback`` passed, and ``make release`` ended SIGNOFF PASS with 30 checks passed, the lock compared and ``signoff/pending`` empty.
 
 Results of release 1.2 (run 14)
 -------------------------------
@@ -426,15 +428,15 @@ Sign-off left five checks with nothing to judge on run 8. The other rows are wha
    * - faults (sign-off)
      - no ``[[fault]]`` is listed. The project plants its bad inputs in the own checks' case targets instead.
    * - record (sign-off)
-     - passed in run 12's whole sign-off and its release run, which compared 16 figures with run 10's in ``runs/signoff.csv``. The recording run on run 12's build (checkout at commit 9291ade) wrote run 12's figures there with ``--record`` and so compared nothing itself.
+     - passed in run 18's whole sign-off and its release run, which compared 16 figures with run 15's in ``runs/signoff.csv``. The recording run on run 18's build (a clean clone of commit 29cebac) wrote run 18's figures there with ``--record`` and so compared nothing itself. Run 12's runs did the same against run 10's figures.
    * - metal density
      - not checked. The kit's density rules apply after fill, and the block's GDS has filler cells but no metal fill.
    * - inside the SRAMs
      - DRC and LVS take the kit's SRAMs as black boxes, and the crossing check does not see crossings inside a 2P macro, which takes two unrelated clocks.
    * - scan
      - equivalence is proved with ``scan_en`` low and ``scan_out`` is not compared. Scan is checked only by the own shift through the chains. No capture, ATPG or fault coverage was run.
-   * - 13 compare points of the RTL check
-     - not proved, among them the detector's partial squares ``partial0_1[45]`` and ``partial1_1[44]``. They rest on 64 random runs of 20,000 cycles without a difference.
+   * - 12 compare points of the RTL check (13 on releases 1.1 and 1.2)
+     - not proved, among them the detector's partial squares ``partial0_1[45]``, ``partial1_1[44]`` and ``partial1_1[45]``. On run 18 (release 2.0) sign-off's note says that 12 of 21,208 compare points rest on 20,000 random cycles. On releases 1.1 and 1.2, 13 rested on 64 random runs of 20,000 cycles without a difference.
    * - crossings in shift mode
      - not searched, because that mode only shifts the scan chains. Elsewhere the check covers structure only, and the data's stability is left to the bench.
    * - timing simulation

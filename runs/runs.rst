@@ -174,12 +174,21 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
      - cells 815,920 um2; power 5.790 mW; insertion 2.223 ns, skew 0.491 ns
+   * - 18
+     - 29cebac
+     - release 2.0 from a clean checkout: ``make signoff`` (SIGNOFF PASS, lock compared), own checks all passed, ``make handoff`` and its read-back passed, ``make release`` SIGNOFF PASS; a second whole sign-off with ``--record``
+     - +0.282
+     - 0
+     - +0.052
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
+     - final DEF byte-identical to run 17's; cells 815,920 um2; power 5.790 mW; insertion 2.223 ns, skew 0.491 ns; ``make signoff`` 2 h 40 min
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
 The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 12. A later RTL change needs a reason from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. Under ``acq_engine`` it holds run 15's figures, written by its whole sign-off with ``--record`` on run 15's build (:doc:`15_respin`), and under ``acq_engine_eco`` release 1.2's figures of run 13 (SIGNOFF PASS, :doc:`13_eco`), which no configuration of the main tree reads now.
+``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. Under ``acq_engine`` it holds run 18's figures, written by a whole sign-off with ``--record`` on run 18's build (:doc:`18_release`, Recording run), and under ``acq_engine_eco`` release 1.2's figures of run 13 (SIGNOFF PASS, :doc:`13_eco`), which no configuration of the main tree reads now.
 
 Records:
 
@@ -199,4 +208,5 @@ Records:
 - :doc:`15_respin` (run 15, release 2.0 respin)
 - :doc:`16_release` (run 16, release 2.0 candidate)
 - :doc:`17_release` (run 17, release 2.0 with antenna diodes at SRAM inputs)
+- :doc:`18_release` (run 18, release 2.0 from a clean checkout)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)

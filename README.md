@@ -6,7 +6,7 @@ Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. I
 
 Release 1.2 is the released layout (run 14, [runs/14_release.rst](runs/14_release.rst)). It carries the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE[2], [doc/interface.rst](doc/interface.rst)) as an ECO on release 1.1's final database. The clock trunks lie on Metal4 and Metal5 only, because they are routed alone before the other nets and held in place while the rest is routed, and timing ECOs on the routed database meet setup and hold at every corner without touching a clock net.
 
-The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Run 17 built it with antenna diodes at 22 SRAM inputs, and its whole sign-off ended SIGNOFF PASS with both goals of the respin met, 28,830 um2 of cells and 0.094 mW below release 1.2, and every own check passed ([runs/17_release.rst](runs/17_release.rst)). Run 16 built release 2.0 from a clean checkout before the antenna diodes. Run 17 was built in a working checkout, so release 2.0 at its current commit has not been built from a clean checkout yet. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
+The main branch holds release 2.0, a respin that puts release 1.2's function into the base layers, keeps release 1.2's outline and pins, adds 76 clusters of spare cells for metal-only fixes, and takes back what release 1.2 spent on one tie cell per constant input and on oversized clock leaf buffers ([doc/specification.rst](doc/specification.rst), Cells and area and Spare cells). Release 2.0 is commit 29cebac, with antenna diodes at 22 SRAM inputs. Run 18 built it from a clean checkout: its whole sign-off and its release sign-off ended SIGNOFF PASS with both goals of the respin met, 28,830 um2 of cells and 0.094 mW below release 1.2, every own check passed, and the hand-off read back ([runs/18_release.rst](runs/18_release.rst)). Run 17 had made the same layout in a working checkout. Releases 1.1 and 1.2 are rebuilt from their release commits (see Release below).
 
 ## RTL freeze
 
@@ -14,9 +14,9 @@ The RTL was frozen at commit 075d2bc, after the detector's exclusion rules were 
 
 ## Targets and results
 
-The table follows release 2.0 as run 17 built it at commit 7a32852 in the working checkout from an empty build folder ([runs/17_release.rst](runs/17_release.rst)). Timing, IR drop, power, DRC and LVS are the sign-off command's on its final database, which ended SIGNOFF PASS with the lock compared. The base column gives release 1.2's figures (run 14). `runs/signoff.csv` holds run 15's figures under `acq_engine`, written by that sign-off with `--record`, which run 17's sign-off compared against and passed, and release 1.2's under `acq_engine_eco`.
+The table follows release 2.0 as run 18 built it from a clean checkout of commit 29cebac ([runs/18_release.rst](runs/18_release.rst)); its final DEF is byte-identical to run 17's. Timing, IR drop, power, DRC and LVS are the sign-off command's on its final database, which ended SIGNOFF PASS with the lock compared. The base column gives release 1.2's figures (run 14). Run 18's sign-off and release sign-off compared their figures with run 15's in `runs/signoff.csv` and passed. A second whole sign-off on run 18's build then wrote run 18's figures there with `--record` (SIGNOFF PASS), so `runs/signoff.csv` holds them under `acq_engine`, and release 1.2's under `acq_engine_eco`.
 
-| target | limit | release 2.0 (run 17) | release 1.2 (run 14) | status |
+| target | limit | release 2.0 (run 18) | release 1.2 (run 14) | status |
 |---|---|---|---|---|
 | block throughput (bench_block_cycles) | at most 21,500 cycles | 20,524 | 20,524 | met (bench) |
 | full-period search | under 70 ms | 336 blocks x 20,524 cycles = 69.0 ms, computed | same | met by calculation |
@@ -41,7 +41,7 @@ The table follows release 2.0 as run 17 built it at commit 7a32852 in the workin
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same | met |
 | equivalence | the final netlist equal to the RTL's synthesis | proved register by register, with `scan_en` at 0 | same | met (sign-off) |
 
-Runs 6 to 8 each ran the whole sign-off to its verdict line, and run 8 ended SIGNOFF OPEN with one hold miss of 0.6 ps and 461 trunk segments off Metal4 and Metal5 ([runs/runs.rst](runs/runs.rst)). Runs 9 and 10 changed detailed routing and added the hold ECO as a stage ([runs/09_trunks_first.rst](runs/09_trunks_first.rst)). The trunks are routed alone with Metal4 as the lowest routing layer, so that each reaches its pins by a via stack, and are held as obstructions while the other nets are routed. The hold ECO repairs hold from extracted parasitics at the slow and then the fast corner and reroutes only the nets it touches, with every other net held. Run 10's sign-off failed only on a stale row of `signoff/pending`, which was then removed. Run 11 is the release run of 1.0 from a clean checkout. Run 12, the release run of 1.1, stitches each scan chain from the flop nearest its scan_in pin to the one nearest its scan_out pin ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). Run 13 made release 1.2's ECO on release 1.1's final database, and run 14 is the release run of 1.2 ([runs/14_release.rst](runs/14_release.rst)). Run 15 is the first build of release 2.0 ([runs/15_respin.rst](runs/15_respin.rst)).
+Runs 6 to 8 each ran the whole sign-off to its verdict line, and run 8 ended SIGNOFF OPEN with one hold miss of 0.6 ps and 461 trunk segments off Metal4 and Metal5 ([runs/runs.rst](runs/runs.rst)). Runs 9 and 10 changed detailed routing and added the hold ECO as a stage ([runs/09_trunks_first.rst](runs/09_trunks_first.rst)). The trunks are routed alone with Metal4 as the lowest routing layer, so that each reaches its pins by a via stack, and are held as obstructions while the other nets are routed. The hold ECO repairs hold from extracted parasitics at the slow and then the fast corner and reroutes only the nets it touches, with every other net held. Run 10's sign-off failed only on a stale row of `signoff/pending`, which was then removed. Run 11 is the release run of 1.0 from a clean checkout. Run 12, the release run of 1.1, stitches each scan chain from the flop nearest its scan_in pin to the one nearest its scan_out pin ([runs/12_scan_ends.rst](runs/12_scan_ends.rst)). Run 13 made release 1.2's ECO on release 1.1's final database, and run 14 is the release run of 1.2 ([runs/14_release.rst](runs/14_release.rst)). Run 15 is the first build of release 2.0 ([runs/15_respin.rst](runs/15_respin.rst)). Run 16 built it from a clean checkout before the antenna ECO, run 17 added the antenna diodes at SRAM inputs, and run 18 is the release run of 2.0 from a clean checkout ([runs/18_release.rst](runs/18_release.rst)).
 
 ## Checks
 
@@ -51,11 +51,11 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
 It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis to placement with the spare cells placed and its constraint, floorplan, footprint and spare-cell checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 31c8509 in 8 minutes 15 seconds, of commit 7a32852 in about 10 minutes with a whole sign-off running beside it, and of commit 8c1d459 in 11 minutes 43 seconds with a routing run beside it. Before release 2.0 it also ran release 1.2's bench on a patched copy, and it passed on commit 9a2fadb in 10 minutes 33 seconds with release 1.2's sign-off DRC running beside it.
 
-`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` at `-j 12` with the own checks beside it. It fails if either fails. On run 14, the release run of 1.2, it took 3 hours 22 minutes from a clean checkout, with release 1.2's ECO and its own sign-off after release 1.1's flow ([runs/14_release.rst](runs/14_release.rst)). On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation on the RTL and on the final netlist, the landing check of the same-cycle bench trials (`make landing`), the unit tests (the reset release orders and the clock gating among them), the check that the committed power sources match the grid, the footprint against release 1.2's record (`flow/footprint.py`), the spare cells and their reach (`flow/check_spares.py`, with a free load on every clock leaf on the final database) and the shared tie nets (`flow/check_ties.py`). Each has a target that runs it on a planted bad input and passes only if it fails there. After sign-off, `make signoff` sums sign-off's power table by class and by unit (`make power-classes`), and `make buffer-census` counts the buffers of each stage by origin.
+`make signoff` builds from a clean checkout to the routed database, the GDS and the hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` at `-j 12` with the own checks beside it. It fails if either fails. On run 18, the release run of 2.0, it took 2 hours 40 minutes from a clean checkout: the flow 79 minutes on 8 threads, then sign-off 80 minutes (DRC 4,815 s) with the own checks beside it ([runs/18_release.rst](runs/18_release.rst)). On run 14, the release run of 1.2, it took 3 hours 22 minutes from a clean checkout, with release 1.2's ECO and its own sign-off after release 1.1's flow ([runs/14_release.rst](runs/14_release.rst)). On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation on the RTL and on the final netlist, the landing check of the same-cycle bench trials (`make landing`), the unit tests (the reset release orders and the clock gating among them), the check that the committed power sources match the grid, the footprint against release 1.2's record (`flow/footprint.py`), the spare cells and their reach (`flow/check_spares.py`, with a free load on every clock leaf on the final database) and the shared tie nets (`flow/check_ties.py`). Each has a target that runs it on a planted bad input and passes only if it fails there. After sign-off, `make signoff` sums sign-off's power table by class and by unit (`make power-classes`), and `make buffer-census` counts the buffers of each stage by origin.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs the design off. The misses it reports stand in `signoff/pending` with their figures, next to the misses of the own checks.
 
-Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end, the search datapath, the reset release orders and the clock gating, about 5 minutes), `make release` (`signoff run --release` on the built layout, 26 minutes on run 12), `make runs-image` (the pictures in `runs/`), `make -f flow/flow.mk spares-image` (the spare cells among the placed cells, `runs/15_spares.png`), `make unit-map` (the units as placed, `doc/floorplan_units.png`), and `make -f flow/flow.mk footprint-record FOOTPRINT_DB=...` (the footprint record, from the pin stage of a release's checkout).
+Other targets: `make place` (the flow to placement, each stage rerun only when its inputs' content changes), `make -f flow/flow.mk views` (the flow to the hand-off views), `make unit` (unit tests of the front end, the search datapath, the reset release orders and the clock gating, about 5 minutes), `make release` (`signoff run --release` on the built layout, 26 minutes on run 12 and 21 minutes on run 18), `make runs-image` (the pictures in `runs/`), `make -f flow/flow.mk spares-image` (the spare cells among the placed cells, `runs/15_spares.png`), `make unit-map` (the units as placed, `doc/floorplan_units.png`), and `make -f flow/flow.mk footprint-record FOOTPRINT_DB=...` (the footprint record, from the pin stage of a release's checkout).
 
 ## Hand-off
 
@@ -63,7 +63,7 @@ Other targets: `make place` (the flow to placement, each stage rerun only when i
 
 ## Release
 
-Release 2.0 is not released yet. Run 17 ([runs/17_release.rst](runs/17_release.rst)) built commit 7a32852 in the working checkout from an empty build folder, with the flow up to the hold ECO run at commit c91e71d, whose files for those stages are the same. `make signoff` ended SIGNOFF PASS with 30 passed and the lock compared, and every own check passed, the strict antenna deck among them with no marker. `make handoff` and its read-back passed on a copy of that build in a clean clone of 7a32852: LEF against GDS exact, the model within 11.4 ps of the flat netlist, and the route reaching 178 of 178 pins. `make release` (`signoff run --release`) on that build then ended SIGNOFF PASS with 30 passed, the lock compared and `signoff/pending` empty. Figures: 815,920 um2 of cells against release 1.2's 844,750, 5.790 mW against 5.884, setup +0.282 ns, hold +0.052 ns at the fast corner, insertion 2.223 ns and skew 0.491 ns. Run 16 ([runs/16_release.rst](runs/16_release.rst)) built release 2.0 from a clean checkout of commit fb092ca, before the antenna ECO, and passed sign-off and `--release` there, with the strict antenna deck failing on two SRAM address nets. The release still needs a run from a clean checkout of 7a32852 or later: `make signoff`, `make handoff`, `make handoff-readback` and `make release`.
+Release 2.0 is commit 29cebac, signed off on run 18 ([runs/18_release.rst](runs/18_release.rst)). From a clean checkout with `build/` linked to an empty folder, `make signoff` built the layout and ran the whole sign-off, which ended SIGNOFF PASS with 30 passed and the lock compared, and the own checks, which all passed, the strict antenna deck among them with no marker. `make handoff` and `make handoff-readback` then built the hand-off set, whose manifest names 29cebac for each file, and read it back: LEF against GDS exact, the model within 11.4 ps of the flat netlist, and the route reaching 178 of 178 pins. `make release` (`signoff run signoff/acq_engine.toml --release`) on that build ended SIGNOFF PASS with 30 passed, the lock compared and `signoff/pending` empty. Figures: 815,920 um2 of cells against release 1.2's 844,750, 5.790 mW against 5.884, setup +0.282 ns, hold +0.052 ns at the fast corner, insertion 2.223 ns and skew 0.491 ns. Its final DEF is byte-identical to run 17's, which built the same commit's flow in a working checkout ([runs/17_release.rst](runs/17_release.rst)). Run 16 ([runs/16_release.rst](runs/16_release.rst)) built release 2.0 from a clean checkout of commit fb092ca, before the antenna ECO, and passed sign-off and `--release` there, with the strict antenna deck failing on two SRAM address nets. Release 2.0 is rebuilt the same way: a clean clone, `git checkout 29cebac`, then `make signoff`, `make handoff handoff-readback` and `make release`.
 
 Release 1.2 is commit 5df64b1, signed off on run 14 ([runs/14_release.rst](runs/14_release.rst)). Its base is release 1.1 (commit 8470978, run 12). From a clean checkout, `make signoff` rebuilt release 1.1, applied the ECO and ran both whole sign-offs, which ended SIGNOFF PASS, and both sets of own checks, which all passed. Release 1.1's and the ECO's layouts came out byte-identical to run 13's. `make handoff` then built the hand-off set from the ECO database, with 5df64b1 in its manifest for each file, and `make handoff-readback` read it back within 17.9 ps of the flat netlist. `signoff run signoff/acq_engine_eco.toml --release` on that build ended SIGNOFF PASS, with `signoff/pending` empty and the lock compared. The release's bench had the three ECO runs of commit 5df64b1. Commit 9a2fadb later added two runs and an `irq` monitor, which passed on the same ECO netlists but were not part of the release's sign-off. The ECO's own weaknesses are listed in [runs/13_eco.rst](runs/13_eco.rst): half of the cells it adds are synthesis buffers copied with the cones, its new cells are spread along the lines between the registers they connect, and `scan_out` is unknown after reset in the final netlists of both releases, which the four-state check shows when it is run on them.
 
