@@ -134,15 +134,15 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
    * - 0x008
      - CTRL
      - WO
-     - [0] START: capture, then search. [1] SEARCH: search the stored capture. [2] ABORT. Reads 0. Writing 1 to both START and SEARCH is a START.
+     - [0] START: capture, then search. [1] SEARCH: search the stored capture. [2] ABORT. [3] IRQ_TEST: sets STATUS.IRQ_TEST (release 2.1). Reads 0. Writing 1 to both START and SEARCH is a START.
    * - 0x00C
      - STATUS
      - RO, W1C
-     - [0] BUSY, [1] CAPTURING, [2] SEARCHING, [3] SENDING, [4] DONE (W1C), [5] ERROR (W1C), [6] CAPTURE_VALID, [7] CAPTURED (W1C), [10:8] ERROR_CAUSE, [24:16] BLOCK (index of the block being searched)
+     - [0] BUSY, [1] CAPTURING, [2] SEARCHING, [3] SENDING, [4] DONE (W1C), [5] ERROR (W1C), [6] CAPTURE_VALID, [7] CAPTURED (W1C), [10:8] ERROR_CAUSE, [11] IRQ_TEST (W1C, release 2.1), [24:16] BLOCK (index of the block being searched)
    * - 0x010
      - IRQ_ENABLE
      - RW
-     - [0] DONE, [1] ERROR, [2] CAPTURED. Reset 0.
+     - [0] DONE, [1] ERROR, [2] CAPTURED, [3] IRQ_TEST (release 2.1). Reset 0.
    * - 0x014
      - NCO_WORD
      - RW
@@ -188,7 +188,7 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
      - RW
      - word (offset - 0x800) / 4 of the code memory; chip 32i + j is bit j of word i. No reset, and undefined after ``rst_core_n`` (see Resets).
 
-Unused bits read 0 and must be written 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR and CAPTURED where its bits 4, 5 and 7 are 1 and changes nothing else. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register.
+Unused bits read 0 and must be written 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR, CAPTURED and IRQ_TEST where its bits 4, 5, 7 and 11 are 1 and changes nothing else. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register.
 
 STATUS.ERROR_CAUSE holds the cause of the latest error:
 
@@ -218,6 +218,10 @@ ERROR sets with each of these, and DONE sets only when a pass completes, after i
 
 CAPTURED tells software that the samples are in the buffer, so that the RF front end can be switched off while the search runs. It sets in the ``clk_core`` cycle in which a capture completes, the same event that sets CAPTURE_VALID, and the pass goes on with its search. A START therefore sets it once, at the end of its capture. A capture that ends by ABORT, the completion cycle included, or by ``rst_sample_n`` does not set it, and SEARCH never does. Unlike CAPTURE_VALID, it is not cleared by START. It stays set until software writes 1 to STATUS bit 7 or ``rst_core_n`` is asserted, so software clears it before each START, because a CAPTURED left from an earlier pass would look like the end of the new capture. CAPTURED and IRQ_ENABLE[2] came with release 1.2. In release 1.1 both bits read 0 and ignore writes, so a driver written for 1.1 that writes ones to the unused bits of IRQ_ENABLE gets the new interrupt on 1.2.
 
+IRQ_TEST lets software test the interrupt path end to end (the register file, the synchroniser into ``clk_ahb``, the output flop and the ``irq`` pin) at start-up and periodically, without starting a pass. A CTRL write with bit 3 set sets STATUS.IRQ_TEST in the ``clk_core`` cycle in which the core serves the write. The bit is independent of START, SEARCH and ABORT in the same write: it sets whether or not they are given, accepted or refused, it is accepted while BUSY, and it raises no error. It stays set until software writes 1 to STATUS bit 11 or ``rst_core_n`` is asserted. START, SEARCH and ABORT do not clear it. IRQ_TEST has no effect on a capture, a search, the result port or any other register: a pass run with it set gives the same result words and registers as without. A test of the path is: write IRQ_ENABLE with bit 3 set, write CTRL with bit 3 set, wait for ``irq`` to rise, write 1 to STATUS bit 11, wait for ``irq`` to fall, and restore IRQ_ENABLE.
+
+IRQ_TEST and IRQ_ENABLE[3] came with release 2.1, whose ID register keeps the value of release 2.0. A driver tells the two apart by writing IRQ_ENABLE with bit 3 set and reading it back: release 2.1 returns bit 3 set, release 2.0 returns 0, since on 2.0 the bit ignores writes and reads 0. A driver written for 2.0 that writes ones to the unused bits sees this on 2.1: a 1 written to CTRL bit 3 sets IRQ_TEST; a 1 written to IRQ_ENABLE bit 3 then enables it, so ``irq`` rises and stays high until the driver clears STATUS bit 11 or IRQ_ENABLE bit 3; and a 1 written to STATUS bit 11 clears IRQ_TEST, which such a driver never sets knowingly. A 2.0 driver that writes 0 to the unused bits, as this page asks, sees no change.
+
 Result words
 ------------
 
@@ -242,7 +246,7 @@ The result port sends one word for each marked peak, in rank order, with a valid
 Interrupt
 ---------
 
-``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2])``, seen through a synchroniser into ``clk_ahb``. It rises about three ``clk_ahb`` cycles after the flag sets, or after the write that sets the enable while the flag is already set. It falls about three ``clk_ahb`` cycles after the write that clears the bit or the enable. It is low while ``rst_ahb_n`` is asserted, and falls about three ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
+``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2]) or (IRQ_TEST and IRQ_ENABLE[3])``, seen through a synchroniser into ``clk_ahb``. It rises about three ``clk_ahb`` cycles after the flag sets, or after the write that sets the enable while the flag is already set. It falls about three ``clk_ahb`` cycles after the write that clears the bit or the enable. It is low while ``rst_ahb_n`` is asserted, and falls about three ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
 
 A flag that is cleared within a cycle or two of its set (a STATUS write of 1 that reaches the core just after the capture completes, for example) gives an ``irq`` pulse of one ``clk_ahb`` cycle or none, depending on the phase of the clocks. For CAPTURED, CAPTURE_VALID still shows that the capture completed.
 
