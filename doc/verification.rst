@@ -132,6 +132,94 @@ The last two runs and the ``irq`` monitor came after release 1.2's release run (
    * - CAPTURED set only on the first capture after ``rst_core_n``
      - ``captured_clock_stop``: no CAPTURED in the second pass
 
+IRQ_TEST checks (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds IRQ_TEST (STATUS bit 11, set by CTRL bit 3) and IRQ_ENABLE[3] (:doc:`interface`, Registers and Interrupt). Sign-off takes twelve runs at most and the bench already has twelve, so the new checks are added to ``ahb_protocol`` and ``captured_irq`` instead of forming runs of their own. Every earlier check of both runs is kept. In ``ahb_protocol`` the new checks sit beside the register checks that they extend, and in ``captured_irq`` they follow the run's own checkpoints.
+
+In ``captured_irq`` the expected flags, IRQ_ENABLE and ``irq`` at each checkpoint come from ``StatusFlags``, which now holds IRQ_TEST and the fourth enable bit. ``model/gen_flag_cases.py`` writes two more cases for it, ``irq_test.hex`` with 13 checkpoints and ``irq_test_close.hex`` with 29. A checkpoint line holds IRQ_TEST at its STATUS bit and IRQ_ENABLE[3] in bit 13, which leaves the lines of the five earlier cases unchanged. Every checkpoint now also compares STATUS bit 11 and IRQ_ENABLE[3], so the earlier cases require both to read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - checks
+   * - ``ahb_protocol``
+     - IRQ_ENABLE is read back with four bits. Written with 0xF, it must read 0xF while ID still reads 0x4C41_5131, which is how a driver tells release 2.1 from 2.0. A byte write of 0xDEAD_BEEF to CTRL gets ERROR and must leave IRQ_TEST clear.
+   * - ``captured_irq``, set and clear while idle
+     - CTRL bit 3 alone sets IRQ_TEST and no other STATUS bit. ``irq`` stays low with IRQ_ENABLE 0x7 and rises when 0xF is written. STATUS writes of 0 and of 0xB0 leave the flag set, and a write of 0x800 clears it and lowers ``irq``. The path test of :doc:`interface` follows, in which ``irq`` must rise within 8 clk_ahb cycles of the CTRL write and fall within 6 of the clear.
+   * - ``captured_irq``, SEARCH passes
+     - SEARCH with bit 3 while idle, SEARCH alone and ABORT alone with IRQ_TEST set, ABORT with bit 3 during a SEARCH (cause 5 and no result word for both ABORTs), ABORT alone while idle, SEARCH with ABORT and bit 3 while idle, and SEARCH with bit 3 and BLOCKS 0 (cause 1). IRQ_TEST must be set after each of these writes.
+   * - ``captured_irq``, START pass
+     - One seg1 START pass with IRQ_TEST set before START and cleared and set again in mid-capture. It is then cleared and written with the clk_ahb phase and count of the STATUS write of ``captured_same_cycle``'s trial 1, so that it sets in the cycle in which the capture completes. In the search it is cleared and set again, and written together with START, which gets cause 2 while the search goes on. With the result words held at the port, it is cleared once more and written to set in the cycle in which DONE sets. ``irq`` is then checked for all 16 values of IRQ_ENABLE with DONE, CAPTURED and IRQ_TEST set.
+   * - ``captured_irq``, DONE trials
+     - Four SEARCH passes set DONE 2 and 1 cycles before IRQ_TEST and 1 and 2 cycles after it. Both flags must end set each time.
+   * - ``captured_irq``, core reset
+     - ``rst_core_n`` is asserted with IRQ_TEST and IRQ_ENABLE[3] set and ``irq`` high. ``irq`` must be low from the fourth clk_ahb cycle of the reset (AHB checker), and STATUS and IRQ_ENABLE must read 0 after it. The run ends here, because the code memory is undefined after the reset.
+
+In every part a write of bit 3 alone must leave BUSY, DONE, ERROR, CAPTURE_VALID, CAPTURED and ERROR_CAUSE as they were, also while BUSY. Every completed pass must match seg1, keep the cause of the last error and give the BLOCK_CYCLES of the run's second pass, which ran without IRQ_TEST.
+
+To place DONE, the bench holds the result words with ``res_ready`` low and lets the sink take them ``DONE_RELEASE`` (11) clk_core cycles after a clk_ahb edge, with the CTRL write going out 4 clk_ahb cycles after the same edge. A probe bound into ``acq_regs`` in a scratch build, as ``make landing`` does for ``captured_same_cycle``, showed every landing where intended: IRQ_TEST in the capture's completion cycle, and DONE 0, -2, -1, +1 and +2 cycles from IRQ_TEST. The probe is not part of the tree.
+
+The ``irq`` monitor now follows all four flags and runs in all twelve runs. It takes a CTRL write with bit 3 that ends with OKAY as a set of IRQ_TEST. ``irq`` must then be high from three cycles after the write while IRQ_ENABLE[3] is set, and a later STATUS read that shows bit 11 clear fails the run unless a write of 1 to it or ``rst_core_n`` came in between.
+
+The existing runs changed as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - run
+     - change
+     - reason
+   * - ``ahb_protocol``
+     - the IRQ_ENABLE read-back mask goes from 0x7 to 0xF
+     - bit 3 is read/write from release 2.1, and the run failed on it (``read-back: IRQ_ENABLE reads 0x0000000f, expected 0x00000007``)
+   * - ``ahb_protocol``
+     - the 2.1 read-back and the IRQ_TEST check after the byte write of CTRL are added
+     - no run of its own is left for them
+   * - ``captured_irq``
+     - the IRQ_TEST checks follow its own checkpoints, and its watchdog goes from 1,700 us to 2,700 us
+     - the same, and its simulated time grows from 1.1 ms to 1.8 ms
+   * - the five ``captured_*`` runs
+     - each checkpoint also compares STATUS bit 11 and IRQ_ENABLE[3]
+     - the checkpoint now covers every flag that ``irq`` follows
+   * - the seven other runs
+     - the ``irq`` monitor is enabled
+     - every run checks ``irq`` against the four flags
+
+No other run needed a change. The write of 0xFFFF_FFCF to STATUS in ``ahb_protocol`` also writes 1 to bit 11, which changes nothing while IRQ_TEST is clear, and no run writes 1 to an unused bit of CTRL in a transfer that ends with OKAY.
+
+The figures below come from runs on the working tree of release 2.1, before these changes were committed. ``signoff run signoff/acq_engine.toml --only lock,design,bench -j 4`` ended SIGNOFF PARTIAL with lock, design and bench passed, 17 of 17 bench items and bench_block_cycles 20,524. With mutants and coverage added, it reached 98.67% of lines and 97.99% of branches and caught 29 of 30 mutants and 20 of 20 in control logic. The survivor is mutant 3 again. One mutant of the draw fell on the new logic (mutant 24, the CTRL decode of the IRQ_TEST set held true), and the bench caught it.
+
+Sign-off counted 39.2 s of simulation for the twelve runs in the bench check and 39.8 s in the check with coverage and mutants, whose coverage build ran alongside, while the load average of the shared machine was between 5 and 8. Earlier versions of these changes counted between 26.0 s at a lower load and 40.9 s, over the 40 s of ``design.json``, with sign-off's note that gatesim and mutants then become slow. The new checks add 0.7 ms of simulated time to ``captured_irq``. Run one after the other under that load, the bench before and after these changes took 65.8 s and 69.0 s for the twelve runs and ``captured_irq`` 2.1 s and 4.0 s, while runs that did not change moved by up to 1 s either way. The margin to the 40 s therefore depends on the load far more than on the new checks.
+
+Each new check was seen to fail on a fault planted in ``rtl/acq_regs.sv`` of a scratch copy of the tree. Every other run passed on each copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - planted fault
+     - failing runs and first failure
+   * - the W1C of STATUS bit 11 ignored
+     - ``captured_irq``: checkpoint ``STATUS bit 11 written``, STATUS 0x00000840 against the model's flags 0x000
+   * - ``irq`` without the IRQ_TEST term
+     - ``captured_irq``: monitor, ``irq`` low with an enabled flag read set (IRQ_ENABLE 0xf, IRQ_TEST)
+   * - IRQ_ENABLE[3] not stored, so it reads 0 and never enables ``irq``
+     - ``ahb_protocol``: ``read-back: IRQ_ENABLE reads 0x00000007, expected 0x0000000f``, and ``captured_irq``: monitor, ``irq`` low with an enabled flag read set
+   * - IRQ_ENABLE[3] stored but read as 0
+     - ``ahb_protocol``: the same read-back, and ``captured_irq``: checkpoint ``IRQ_ENABLE[3] set after IRQ_TEST``, IRQ_ENABLE 0x7 against the model's 0xf
+   * - IRQ_TEST cleared by START
+     - ``captured_irq``: monitor, ``irq`` fell with no write that clears a flag or an enable, at the START of its IRQ_TEST pass
+   * - DONE not set while IRQ_TEST is set
+     - ``captured_irq``: ``SEARCH with IRQ_TEST: STATUS 0x00000840 at the end of the pass``
+   * - DONE's ``irq`` term masked by IRQ_TEST
+     - ``captured_irq``: monitor, ``irq`` low with an enabled flag read set (IRQ_ENABLE 0x1, DONE, CAPTURED and IRQ_TEST), in the sweep of IRQ_ENABLE
+   * - CTRL bit 3 ignored while BUSY
+     - ``captured_irq``: monitor, ``irq`` low with an enabled flag read set, after ABORT with bit 3 during a SEARCH
+
 Running the bench
 -----------------
 
@@ -142,7 +230,7 @@ Sign-off builds the bench from ``design.json`` and runs it with ``signoff run si
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -j 4 \
      --top-module acq_engine_tb \
      tb/acq_engine_tb.sv tb/acq_sample_source.sv tb/acq_result_sink.sv tb/acq_ahb_checker.sv \
-     rtl/*.sv build/signoff/acq_engine/bench/models.sv \
+     tb/acq_irq_monitor.sv rtl/*.sv build/signoff/acq_engine/bench/models.sv \
      -Mdir build/tb/obj -o acq_engine_tb
    build/tb/obj/acq_engine_tb +test=normal +period_ns=10
 
@@ -469,7 +557,9 @@ What is not checked
 - Clock gating beyond the search datapath. The clock gating unit test checks the seventeen gates of the search datapath, but not the front end's gate on ``clk_sample``, nor any gate in test mode, and the power figure comes from the workload run alone.
 - The four-state reset check (``tests/xcheck``) sees the ports only, so a register without a reset that no port reads while idle (such as the planted unreset ``accumulate`` of the clock gating test) does not show in it. Up to commit 8470978 it ran only with the clocks running for 100 ns with the resets high before asserting them, and those edges could clear such a register before the check began. Later commits also run it with the resets low from time zero.
 - ``scan_out`` after reset in the final netlists of releases 1.1 and 1.2. Each ``scan_out`` pin was the output of its chain's last flop, and where that flop had no reset the pin stayed unknown after reset in a four-state simulation. Run on those final netlists, the four-state check failed on ``scan_out`` alone, in 1,245 samples of each run. From release 2.0 each ``scan_out`` is gated by ``test_mode``, and ``make xcheck-netlist`` runs the check on the final netlist among the own checks of ``make signoff``, with ``xcheck-netlist-case`` showing it fail on a copy whose gates are held open.
-- Release 1.2's ``irq`` monitor sees a late rise after a flag that the design sets only when a STATUS read follows soon, it accepts any dip within three cycles of a write that clears a flag or an enable, and it runs only in the five ``captured_*`` runs. A trial with it in all twelve runs passed, but the committed bench does not do that.
+- The ``irq`` monitor sees a late rise after a flag that the design sets only when a STATUS read follows soon, and it accepts any dip within three cycles of a write that clears a flag or an enable. Up to release 2.0 it ran only in the five ``captured_*`` runs, and from release 2.1 it runs in all twelve.
+- The landings of the IRQ_TEST writes at the end of a capture and near DONE were confirmed once by a probe that is not in the tree. A change of the bridge, the front end or the result port can move them without a failure, since both flags end set whatever the order.
+- IRQ_TEST is tried with ``rst_core_n`` while idle only, and a CTRL write of bit 3 cut by ``rst_ahb_n`` is not tried.
 - The ``rst_sample_n`` sweep is placed from the fifth clk_sample edge after the last sample, which a simulation found once. The run fails if a change moves the completion out of the sweep, because it then sees one outcome only.
 - clk_sample is stopped a few hundred nanoseconds after CAPTURED sets, when the polling sees it, and not in the cycle in which it sets. START while the clock is held is not tried, and :doc:`interface` does not say what it does.
 

@@ -474,27 +474,36 @@ def start_pass(nibbles, code, settings, lanes):
 STATUS_DONE = 1 << 4
 STATUS_ERROR = 1 << 5
 STATUS_CAPTURED = 1 << 7
+STATUS_IRQ_TEST = 1 << 11
 IRQ_DONE = 1 << 0
 IRQ_ERROR = 1 << 1
 IRQ_CAPTURED = 1 << 2
+IRQ_TEST = 1 << 3
+IRQ_ENABLE_BITS = IRQ_DONE | IRQ_ERROR | IRQ_CAPTURED | IRQ_TEST
 
 
 @dataclass
 class StatusFlags:
-    """DONE, ERROR and CAPTURED with IRQ_ENABLE, as software and irq see them.
+    """DONE, ERROR, CAPTURED and IRQ_TEST with IRQ_ENABLE, as software and irq see them.
 
     A capture ends with one of "complete", "abort" or "sample_reset". Only a
     completion without ABORT in the same cycle sets CAPTURED. A set wins over a
-    clear written in the same cycle.
+    clear written in the same cycle. IRQ_TEST sets on a CTRL write with bit 3
+    (irq_test_set), whatever the pass does, and is the only flag that a pass
+    event never moves.
     """
 
     done: bool = False
     error: bool = False
     captured: bool = False
+    irq_test: bool = False
     irq_enable: int = 0
 
     def step(self, capture_end=None, abort=False, pass_done=False, error=False,
-             status_write=None, irq_enable_write=None):
+             status_write=None, irq_enable_write=None, irq_test_set=False):
+        # The core serves one register write a cycle, so IRQ_TEST never meets its own clear.
+        if irq_test_set and (status_write is not None or irq_enable_write is not None):
+            raise ValueError("a CTRL write cannot share its cycle with a STATUS or IRQ_ENABLE write")
         captured_set = capture_end == "complete" and not abort
         error_set = error or abort or capture_end == "sample_reset"
         if status_write is not None:
@@ -504,20 +513,25 @@ class StatusFlags:
                 self.error = False
             if status_write & STATUS_CAPTURED and not captured_set:
                 self.captured = False
+            if status_write & STATUS_IRQ_TEST:
+                self.irq_test = False
         if irq_enable_write is not None:
-            self.irq_enable = irq_enable_write & (IRQ_DONE | IRQ_ERROR | IRQ_CAPTURED)
+            self.irq_enable = irq_enable_write & IRQ_ENABLE_BITS
         self.done |= pass_done
         self.error |= error_set
         self.captured |= captured_set
+        self.irq_test |= irq_test_set
 
     def core_reset(self):
-        self.done = self.error = self.captured = False
+        self.done = self.error = self.captured = self.irq_test = False
         self.irq_enable = 0
 
     def status_bits(self):
-        return (STATUS_DONE * self.done) | (STATUS_ERROR * self.error) | (STATUS_CAPTURED * self.captured)
+        return ((STATUS_DONE * self.done) | (STATUS_ERROR * self.error) | (STATUS_CAPTURED * self.captured)
+                | (STATUS_IRQ_TEST * self.irq_test))
 
     def irq(self):
         return bool((self.done and self.irq_enable & IRQ_DONE)
                     or (self.error and self.irq_enable & IRQ_ERROR)
-                    or (self.captured and self.irq_enable & IRQ_CAPTURED))
+                    or (self.captured and self.irq_enable & IRQ_CAPTURED)
+                    or (self.irq_test and self.irq_enable & IRQ_TEST))

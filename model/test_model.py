@@ -393,7 +393,31 @@ def test_captured_set_wins_over_clear_and_irq_follows_enable():
     assert not flags.captured and flags.irq_enable == 0
 
 
-# Flag checkpoints of the bench's CAPTURED runs
+def test_irq_test_follows_ctrl_and_status_bit_11_only():
+    flags = acq_model.StatusFlags()
+    flags.step(irq_test_set=True)
+    assert flags.irq_test and not flags.irq()
+    flags.step(irq_enable_write=0xFFFF_FFFF)
+    assert flags.irq_enable == acq_model.IRQ_ENABLE_BITS and flags.irq()
+    flags.step(irq_enable_write=acq_model.IRQ_DONE | acq_model.IRQ_ERROR | acq_model.IRQ_CAPTURED)
+    assert not flags.irq()
+    flags.step(irq_enable_write=acq_model.IRQ_TEST)
+    flags.step(status_write=acq_model.STATUS_DONE | acq_model.STATUS_ERROR | acq_model.STATUS_CAPTURED)
+    flags.step(capture_end="abort", abort=True)
+    flags.step(capture_end="complete")
+    flags.step(pass_done=True)
+    assert flags.irq_test and flags.irq()
+    flags.step(status_write=acq_model.STATUS_IRQ_TEST)
+    assert not flags.irq_test and not flags.irq()
+    assert flags.done and flags.error and flags.captured
+    flags.step(irq_test_set=True, pass_done=True)
+    flags.core_reset()
+    assert not flags.irq_test and flags.irq_enable == 0
+    with pytest.raises(ValueError):
+        flags.step(irq_test_set=True, status_write=acq_model.STATUS_IRQ_TEST)
+
+
+# Flag checkpoints of the bench's CAPTURED and IRQ_TEST checks
 
 def test_committed_flag_cases_match_generator():
     assert gen_flag_cases.check(gen_flag_cases.DEFAULT_OUT) == []
@@ -431,3 +455,16 @@ def test_cuts_keep_a_set_flag():
         assert rows[cut] & acq_model.STATUS_CAPTURED and rows[cut] & (1 << 12)
     for cut in ("ABORT during the capture", "rst_sample_n during the capture"):
         assert not rows[cut] & acq_model.STATUS_CAPTURED
+
+
+def test_irq_test_close_sets_keep_both_flags():
+    rows = dict(gen_flag_cases.expectations(gen_flag_cases.case_irq_test_close()))
+    both = acq_model.STATUS_DONE | acq_model.STATUS_IRQ_TEST
+    for label, value in rows.items():
+        if label.startswith("DONE ") or label == "IRQ_TEST set in DONE's cycle":
+            assert value & both == both, label
+    set_flags = acq_model.IRQ_DONE | acq_model.IRQ_CAPTURED | acq_model.IRQ_TEST
+    for enable in range(16):
+        value = rows[f"IRQ_ENABLE 0x{enable:x} with DONE, CAPTURED and IRQ_TEST set"]
+        assert bool(value & (1 << 12)) == bool(enable & set_flags)
+        assert (value >> 8) & 0x7 | ((value >> 13) & 1) << 3 == enable

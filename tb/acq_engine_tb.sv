@@ -43,6 +43,7 @@ module acq_engine_tb;
   localparam logic [31:0] CTRL_START  = 32'h1;
   localparam logic [31:0] CTRL_SEARCH = 32'h2;
   localparam logic [31:0] CTRL_ABORT  = 32'h4;
+  localparam logic [31:0] CTRL_IRQ_TEST = 32'h8;
 
   localparam int BUSY          = 0;
   localparam int CAPTURING     = 1;
@@ -52,6 +53,10 @@ module acq_engine_tb;
   localparam int ERROR         = 5;
   localparam int CAPTURE_VALID = 6;
   localparam int CAPTURED      = 7;
+  localparam int IRQ_TEST      = 11;
+
+  // DONE, ERROR, CAPTURED and IRQ_TEST, the flags that irq can follow
+  localparam logic [31:0] FLAG_BITS = 32'h8B0;
 
   localparam int CAUSE_RANGE   = 1;
   localparam int CAUSE_BUSY    = 2;
@@ -127,6 +132,10 @@ module acq_engine_tb;
   longint sample_edges = 0;
 
   always @(posedge clk_sample) sample_edges <= sample_edges + 1;
+
+  longint ahb_edges = 0;
+
+  always @(posedge clk_ahb) ahb_edges <= ahb_edges + 1;
 
   // AHB master outputs
   wire         ahb_hsel = pins.ahb_hsel;
@@ -352,6 +361,15 @@ module acq_engine_tb;
 
   int          race_edge  [0:RACE_POINTS-1] = '{3, 4, 4, 5, 5, 5, 5, 5, 6, 7};
   real         race_delay [0:RACE_POINTS-1] = '{0.5, 0.5, 30.5, 0.5, 3.5, 6.5, 9.5, 30.5, 0.5, 0.5};
+
+  // Both delays of a CTRL bit 3 write near DONE count from one clk_ahb edge:
+  // the write goes out IRQ_TEST_WRITE_WAIT clk_ahb cycles after it, and the
+  // sink takes the waiting words from DONE_RELEASE clk_core cycles after it.
+  // We found DONE_RELEASE once with a probe in acq_regs, as the value that
+  // puts DONE in the cycle in which the write sets IRQ_TEST. A change of the
+  // bridge or of the result port moves it.
+  localparam int IRQ_TEST_WRITE_WAIT = 4;
+  localparam int DONE_RELEASE = 11;
 
   // Every task and function lives in this class. Class methods are compiled
   // once each, where module tasks would be copied into every caller.
@@ -1369,7 +1387,7 @@ module acq_engine_tb;
 
       // read-back of every RW register
       rw_address = '{ADDR_IRQ_ENABLE, ADDR_NCO_WORD, ADDR_CAPTURE, ADDR_SEARCH, ADDR_DETECT, ADDR_TAG};
-      rw_mask = '{32'h0000_0007, 32'hFFFF_FFFF, 32'h0000_1F07, 32'h01FF_7FFF, 32'h0FFF_0FFF, 32'h0000_003F};
+      rw_mask = '{32'h0000_000F, 32'hFFFF_FFFF, 32'h0000_1F07, 32'h01FF_7FFF, 32'h0FFF_0FFF, 32'h0000_003F};
       patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
       rw_reset = '{32'h0, 32'h0, 32'h0000_1400, 32'h0, 32'h0102_0100, 32'h0};
       rw_reset[3] = search_reset_value();
@@ -1380,6 +1398,11 @@ module acq_engine_tb;
           reg_expect(rw_address[k], patterns[p] & rw_mask[k], "second read-back: ");
         end
       if (irq) fail("irq high with IRQ_ENABLE set but no flag set");
+
+      // the read-back that tells release 2.1 from 2.0, whose ID is the same
+      reg_write(ADDR_IRQ_ENABLE, 32'hF);
+      reg_expect(ADDR_IRQ_ENABLE, 32'hF, "release 2.1 read-back: ");
+      reg_expect(ADDR_ID, ID_VALUE, "release 2.1: ");
       for (int k = 0; k < 6; k++) reg_write(rw_address[k], rw_reset[k]);
 
       // RO registers ignore writes
@@ -1413,6 +1436,7 @@ module acq_engine_tb;
       reg_expect(ADDR_NCO_WORD, 32'h0BAD_F00D, "after non-word writes: ");
       status_read();
       if (status[6:0] != 0) fail($sformatf("STATUS 0x%08h after a byte write of START", status));
+      if (status[IRQ_TEST]) fail($sformatf("STATUS 0x%08h, a byte write of CTRL bit 3 that got ERROR set IRQ_TEST", status));
 
       // IDLE and BUSY with hsel high, and a write to another slave
       op_clear();
@@ -1647,6 +1671,12 @@ module acq_engine_tb;
       flag_index = 0;
     endtask
 
+    // A line holds the flags at their STATUS bits, IRQ_ENABLE[2:0] in bits
+    // 10:8, irq in bit 12 and IRQ_ENABLE[3] in bit 13.
+    static function automatic logic [31:0] line_enable(input logic [31:0] line);
+      return {28'd0, line[13], line[10:8]};
+    endfunction
+
     // Let irq settle through its synchroniser, then compare irq, STATUS and
     // IRQ_ENABLE with the next line. STATUS stays in status for the caller.
     static task automatic flag_checkpoint(input string what);
@@ -1661,10 +1691,10 @@ module acq_engine_tb;
       irq_before = irq;
       status_read();
       reg_read(ADDR_IRQ_ENABLE, enable);
-      if ((status & 32'hB0) != (expected & 32'hB0) || enable != ((expected >> 8) & 32'h7)
+      if ((status & FLAG_BITS) != (expected & FLAG_BITS) || enable != line_enable(expected)
           || irq_before != expected[12] || irq != expected[12])
-        fail($sformatf("%s: STATUS 0x%08h, IRQ_ENABLE 0x%0h, irq %0d then %0d; the model has flags 0x%02h, IRQ_ENABLE 0x%0h, irq %0d",
-                       what, status, enable, irq_before, irq, expected & 32'hB0, (expected >> 8) & 32'h7, expected[12]));
+        fail($sformatf("%s: STATUS 0x%08h, IRQ_ENABLE 0x%0h, irq %0d then %0d; the model has flags 0x%03h, IRQ_ENABLE 0x%0h, irq %0d",
+                       what, status, enable, irq_before, irq, expected & FLAG_BITS, line_enable(expected), expected[12]));
       flag_index++;
     endtask
 
@@ -1728,6 +1758,241 @@ module acq_engine_tb;
       flag_checkpoint("second pass done");
       reg_write(ADDR_STATUS, 32'h90);
       flag_checkpoint("DONE and CAPTURED written");
+      flag_case_done();
+
+      irq_test_checks();
+      irq_test_close_sets();
+    endtask
+
+    // CTRL bit 3 alone must set IRQ_TEST and leave BUSY, DONE, ERROR,
+    // CAPTURE_VALID, CAPTURED and the cause as they were.
+    static task automatic set_irq_test(input string what);
+      logic [31:0] previous;
+      status_read();
+      previous = status;
+      reg_write(ADDR_CTRL, CTRL_IRQ_TEST);
+      status_read();
+      if (!status[IRQ_TEST] || (status & 32'h7F1) != (previous & 32'h7F1))
+        fail($sformatf("CTRL bit 3 %s: STATUS 0x%08h after 0x%08h, expected IRQ_TEST set and no other change",
+                       what, status, previous));
+    endtask
+
+    // End of a SEARCH cut by ABORT, with IRQ_TEST set
+    static task automatic abort_with_irq_test(input string what);
+      wait_status(32'h1, 32'h0, 50.0, 0.0, {what, ": SEARCH still busy"});
+      if (!status[ERROR] || cause_of(status) != CAUSE_ABORT || !status[CAPTURE_VALID] || status[DONE] || !status[IRQ_TEST])
+        fail($sformatf("%s: STATUS 0x%08h, expected cause 5, CAPTURE_VALID and IRQ_TEST", what, status));
+      #2000;
+      if (sink.count != 0) fail({what, ": a result word came out of the aborted SEARCH"});
+      flag_checkpoint(what);
+    endtask
+
+    // After finish_pass: the cause of the last error is kept, and BLOCK_CYCLES
+    // is that of the same case without IRQ_TEST.
+    static task automatic expect_pass_unchanged(input logic [31:0] reference, input int cause, input string what);
+      if (cause_of(status) != cause)
+        fail($sformatf("%s: STATUS 0x%08h at the end of the pass, ERROR_CAUSE changed from %0d", what, status, cause));
+      reg_expect(ADDR_BLOCK_CYCLES, reference, {what, ", against the same pass without IRQ_TEST: "});
+    endtask
+
+    // Write CTRL bit 3 while the words of a pass wait at the result port, and
+    // let the sink take them a set number of clk_core cycles later, so that
+    // DONE sets distance cycles after IRQ_TEST (before it if negative).
+    static task automatic irq_test_near_done(input int distance);
+      op_clear();
+      op_write_word(ADDR_CTRL, CTRL_IRQ_TEST);
+      ahb_align();
+      fork
+        begin
+          repeat (IRQ_TEST_WRITE_WAIT) @(posedge clk_ahb);
+          #1;
+          ahb_run(1);
+        end
+        begin
+          repeat (DONE_RELEASE + distance) @(posedge clk_core);
+          sink.set_mode(READY_ALWAYS);
+        end
+      join
+      if (op_error[0]) fail("CTRL bit 3 written near DONE got ERROR");
+    endtask
+
+    // IRQ_TEST of release 2.1 while idle and in SEARCH passes, also with
+    // SEARCH and ABORT in the same write. A pass with it set must give the
+    // results and BLOCK_CYCLES of the same case without it.
+    static task automatic irq_test_checks();
+      logic [31:0] reference;
+
+      load_flag_case("irq_test");
+      reg_read(ADDR_BLOCK_CYCLES, reference);
+
+      // set with IRQ_ENABLE[3] clear, then enabled
+      reg_write(ADDR_IRQ_ENABLE, 32'h7);
+      set_irq_test("while idle");
+      flag_checkpoint("IRQ_TEST set, IRQ_ENABLE[3] clear");
+      reg_write(ADDR_IRQ_ENABLE, 32'hF);
+      flag_checkpoint("IRQ_ENABLE[3] set after IRQ_TEST");
+
+      // W1C of bit 11 alone
+      reg_write(ADDR_STATUS, 32'h0);
+      flag_checkpoint("STATUS written with 0");
+      reg_write(ADDR_STATUS, 32'hB0);
+      flag_checkpoint("STATUS bits 4, 5 and 7 written");
+      reg_write(ADDR_STATUS, 32'h800);
+      flag_checkpoint("STATUS bit 11 written");
+
+      // path test as software runs it
+      reg_write(ADDR_IRQ_ENABLE, 32'h8);
+      reg_write(ADDR_CTRL, CTRL_IRQ_TEST);
+      wait_irq(1, 8, "after CTRL bit 3 with IRQ_ENABLE[3] set");
+      reg_write(ADDR_STATUS, 32'h800);
+      wait_irq(0, 6, "after STATUS bit 11 was written");
+      reg_write(ADDR_IRQ_ENABLE, 32'h7);
+      flag_checkpoint("interrupt path test");
+
+      // SEARCH with CTRL bit 3 while idle
+      reg_write(ADDR_IRQ_ENABLE, 32'h8);
+      sink.clear();
+      reg_write(ADDR_CTRL, CTRL_SEARCH | CTRL_IRQ_TEST);
+      status_read();
+      if (!status[BUSY] || status[ERROR] || !status[IRQ_TEST])
+        fail($sformatf("SEARCH with CTRL bit 3 while idle: STATUS 0x%08h, expected a search and IRQ_TEST", status));
+      finish_pass(0, 0, "SEARCH with IRQ_TEST", 0);
+      expect_pass_unchanged(reference, 0, "SEARCH with IRQ_TEST");
+      flag_checkpoint("SEARCH with IRQ_TEST done");
+
+      // SEARCH and ABORT alone keep it, ABORT with bit 3 sets it
+      reg_write(ADDR_STATUS, 32'h10);
+      sink.clear();
+      reg_write(ADDR_CTRL, CTRL_SEARCH);
+      status_read();
+      if (!status[BUSY] || status[ERROR] || !status[IRQ_TEST])
+        fail($sformatf("SEARCH with IRQ_TEST set: STATUS 0x%08h, expected a search and IRQ_TEST kept", status));
+      reg_write(ADDR_CTRL, CTRL_ABORT);
+      abort_with_irq_test("ABORT during a SEARCH with IRQ_TEST set");
+      reg_write(ADDR_STATUS, 32'h820);
+      reg_write(ADDR_CTRL, CTRL_SEARCH);
+      reg_write(ADDR_CTRL, CTRL_ABORT | CTRL_IRQ_TEST);
+      abort_with_irq_test("ABORT with IRQ_TEST during a SEARCH");
+
+      // ABORT alone while idle, then SEARCH, ABORT and bit 3 together
+      reg_write(ADDR_STATUS, 32'h20);
+      reg_write(ADDR_CTRL, CTRL_ABORT);
+      flag_checkpoint("ABORT while idle with IRQ_TEST set");
+      expect_state(32'h7F1, (32'h1 << CAPTURE_VALID) | (CAUSE_ABORT << 8), "ABORT while idle with IRQ_TEST set");
+      sink.clear();
+      reg_write(ADDR_CTRL, CTRL_SEARCH | CTRL_ABORT | CTRL_IRQ_TEST);
+      status_read();
+      if (!status[BUSY] || status[ERROR])
+        fail($sformatf("SEARCH with ABORT and CTRL bit 3 while idle: STATUS 0x%08h, expected the search running", status));
+      finish_pass(0, 0, "SEARCH with ABORT and IRQ_TEST while idle", 0);
+      expect_pass_unchanged(reference, CAUSE_ABORT, "SEARCH with ABORT and IRQ_TEST while idle");
+      flag_checkpoint("SEARCH with ABORT and IRQ_TEST done");
+
+      // a refused SEARCH still sets it
+      reg_write(ADDR_STATUS, FLAG_BITS);
+      reg_write(ADDR_SEARCH, setting(0, ADDR_SEARCH, 32'h0140_0000) & ~32'h01FF_0000);
+      reg_write(ADDR_CTRL, CTRL_SEARCH | CTRL_IRQ_TEST);
+      status_read();
+      if (status[BUSY] || !status[ERROR] || cause_of(status) != CAUSE_RANGE || !status[IRQ_TEST])
+        fail($sformatf("SEARCH with CTRL bit 3 and BLOCKS 0: STATUS 0x%08h, expected cause 1 and IRQ_TEST", status));
+      apply_regs(0);
+      flag_checkpoint("SEARCH with IRQ_TEST refused for BLOCKS 0");
+      reg_write(ADDR_STATUS, FLAG_BITS);
+      flag_checkpoint("all four flags written after the refused SEARCH");
+      flag_case_done();
+    endtask
+
+    // One START pass with IRQ_TEST set before START, during the capture, in
+    // the cycle in which the capture completes, during the search and in the
+    // cycle in which DONE sets. Then irq for every IRQ_ENABLE with three
+    // flags set, DONE a few cycles from IRQ_TEST, and rst_core_n with
+    // IRQ_TEST set. The run ends there, since the code memory is undefined
+    // after the reset.
+    static task automatic irq_test_close_sets();
+      logic [31:0] reference;
+      longint first_sample;
+      int distances [0:3];
+
+      load_flag_case("irq_test_close");
+      reg_read(ADDR_BLOCK_CYCLES, reference);
+
+      // START with IRQ_TEST set, and CTRL bit 3 during the capture
+      reg_write(ADDR_IRQ_ENABLE, 32'h8);
+      set_irq_test("before START");
+      sink.set_mode(READY_NEVER);
+      sink.clear();
+      phase_locked_capture(0, landing_phase[1]);
+      first_sample = ahb_edges;
+      #200_000;
+      flag_checkpoint("capture running after START with IRQ_TEST set");
+      expect_state(32'h47, 32'h03, "capture running after START with IRQ_TEST set");
+      reg_write(ADDR_STATUS, 32'h800);
+      set_irq_test("during the capture");
+      flag_checkpoint("IRQ_TEST cleared and set again during the capture");
+      reg_write(ADDR_STATUS, 32'h800);
+      reg_write(ADDR_IRQ_ENABLE, 32'hC);
+      flag_checkpoint("IRQ_TEST cleared before the capture's end");
+
+      // CTRL bit 3 with the timing of captured_same_cycle's trial 1, whose
+      // STATUS write lands in the completion cycle
+      wait (ahb_edges == first_sample + landing_cycles[1]);
+      #1;
+      op_clear();
+      op_write_word(ADDR_CTRL, CTRL_IRQ_TEST);
+      ahb_run(1);
+      if (op_error[0]) fail("CTRL bit 3 at the end of the capture got ERROR");
+      flag_checkpoint("IRQ_TEST set in the capture's completion cycle");
+
+      // in the search, alone and with START
+      reg_write(ADDR_STATUS, 32'h800);
+      set_irq_test("during the search");
+      reg_write(ADDR_CTRL, CTRL_START | CTRL_IRQ_TEST);
+      status_read();
+      if (!status[SEARCHING] || !status[ERROR] || cause_of(status) != CAUSE_BUSY || !status[IRQ_TEST])
+        fail($sformatf("START with CTRL bit 3 during the search: STATUS 0x%08h, expected the search on, cause 2 and IRQ_TEST",
+                       status));
+      flag_checkpoint("START with IRQ_TEST refused during the search");
+
+      // in the cycle in which DONE sets
+      reg_write(ADDR_STATUS, 32'h820);
+      reg_write(ADDR_IRQ_ENABLE, 32'h9);
+      flag_checkpoint("IRQ_TEST and ERROR cleared before the DONE trial");
+      wait_status(32'h1 << SENDING, 32'h1 << SENDING, slot_pass_us(0, 0), 0.0, "no result word offered");
+      irq_test_near_done(0);
+      finish_pass(0, 1, "seg1 with IRQ_TEST set through the pass", 0);
+      expect_pass_unchanged(reference, CAUSE_BUSY, "seg1 with IRQ_TEST set through the pass");
+      flag_checkpoint("IRQ_TEST set in DONE's cycle");
+
+      for (int enable = 0; enable < 16; enable++) begin
+        reg_write(ADDR_IRQ_ENABLE, 32'(enable));
+        flag_checkpoint($sformatf("IRQ_ENABLE 0x%0h with DONE, CAPTURED and IRQ_TEST set", enable));
+      end
+
+      // SEARCH passes with DONE a few cycles from IRQ_TEST
+      distances = '{-2, -1, 1, 2};
+      reg_write(ADDR_IRQ_ENABLE, 32'h9);
+      for (int k = 0; k < 4; k++) begin
+        string what;
+        string side;
+        side = "after";
+        if (distances[k] < 0) side = "before";
+        if (distances[k] * distances[k] == 1) what = $sformatf("DONE 1 cycle %s IRQ_TEST", side);
+        else what = $sformatf("DONE %0d cycles %s IRQ_TEST", distances[k] < 0 ? -distances[k] : distances[k], side);
+        reg_write(ADDR_STATUS, FLAG_BITS);
+        sink.set_mode(READY_NEVER);
+        sink.clear();
+        reg_write(ADDR_CTRL, CTRL_SEARCH);
+        wait_status(32'h1 << SENDING, 32'h1 << SENDING, slot_pass_us(0, 0), 0.0, {what, ": no result word offered"});
+        irq_test_near_done(distances[k]);
+        finish_pass(0, 0, what, 0);
+        expect_pass_unchanged(reference, CAUSE_BUSY, what);
+        flag_checkpoint(what);
+      end
+
+      reg_write(ADDR_IRQ_ENABLE, 32'h8);
+      flag_checkpoint("IRQ_TEST set before rst_core_n");
+      core_reset("rst_core_n with IRQ_TEST set");
+      flag_checkpoint("after rst_core_n with IRQ_TEST set");
       flag_case_done();
     endtask
 
@@ -2014,7 +2279,7 @@ module acq_engine_tb;
       "reset_sample":         watchdog_us = 2500.0;
       "reset_ahb":            watchdog_us = 1500.0;
       "ahb_protocol":         watchdog_us = 1500.0;
-      "captured_irq":         watchdog_us = 1700.0;
+      "captured_irq":         watchdog_us = 2700.0;
       "captured_abort_reset": watchdog_us = 3100.0;
       "captured_same_cycle":  watchdog_us = 4800.0;
       "captured_sample_race": watchdog_us = 7800.0;
@@ -2025,7 +2290,7 @@ module acq_engine_tb;
     bench::drive = pins;
     bench::power_on_reset();
     bench::note("out of reset");
-    irq_watch.enabled = test_name.len() > 9 && test_name.substr(0, 8) == "captured_";
+    irq_watch.enabled = 1;
 
     case (test_name)
       "workload":             bench::test_workload();
@@ -2045,7 +2310,7 @@ module acq_engine_tb;
 
     #2000;
     $display("%s: %0d AHB cycles checked", test_name, ahb_rules.cycles_checked);
-    if (irq_watch.enabled) $display("%s: irq watched for %0d clk_ahb cycles", test_name, irq_watch.cycles_checked);
+    $display("%s: irq watched for %0d clk_ahb cycles", test_name, irq_watch.cycles_checked);
     $display("BENCH PASS");
     $finish;
   end

@@ -16,6 +16,7 @@ module acq_irq_monitor (
   input logic        irq
 );
 
+  localparam logic [9:0] WORD_CTRL       = 10'h002;
   localparam logic [9:0] WORD_STATUS     = 10'h003;
   localparam logic [9:0] WORD_IRQ_ENABLE = 10'h004;
 
@@ -32,9 +33,9 @@ module acq_irq_monitor (
   bit          data_cut = 0;
   bit          data_clean = 0;
 
-  // DONE, ERROR and CAPTURED in the bit order of IRQ_ENABLE
-  logic [2:0]  flags_seen = '0;
-  logic [2:0]  enable = '0;
+  // DONE, ERROR, CAPTURED and IRQ_TEST in the bit order of IRQ_ENABLE
+  logic [3:0]  flags_seen = '0;
+  logic [3:0]  enable = '0;
   bit          enable_known = 1;
 
   int          since_clear = 0;
@@ -44,23 +45,24 @@ module acq_irq_monitor (
   bit          irq_before = 0;
   realtime     edge_time = 0;
 
-  function automatic string flag_names(input logic [2:0] flags);
+  function automatic string flag_names(input logic [3:0] flags);
     string names;
     names = "";
     if (flags[0]) names = {names, " DONE"};
     if (flags[1]) names = {names, " ERROR"};
     if (flags[2]) names = {names, " CAPTURED"};
+    if (flags[3]) names = {names, " IRQ_TEST"};
     return names == "" ? " none" : names;
   endfunction
 
   function automatic void fail(input string what);
-    $display("BENCH FAIL irq %s at %0.3f us (IRQ_ENABLE %s, flags read set:%s)", what, $realtime / 1000.0,
+    $display("BENCH FAIL irq %s at %0.3f us (IRQ_ENABLE %s, flags seen set:%s)", what, $realtime / 1000.0,
              enable_known ? $sformatf("0x%0h", enable) : "unknown", flag_names(flags_seen));
     $finish;
   endfunction
 
-  function automatic logic [2:0] flags_of(input logic [31:0] status);
-    return {status[7], status[5], status[4]};
+  function automatic logic [3:0] flags_of(input logic [31:0] status);
+    return {status[11], status[7], status[5], status[4]};
   endfunction
 
   // irq comes from a flop on clk_ahb, so it moves on a rising edge or with rst_ahb_n
@@ -73,7 +75,7 @@ module acq_irq_monitor (
 
   // Sample on the falling edge, as the AHB checker does.
   always @(negedge clk_ahb) begin
-    logic [2:0] shown;
+    logic [3:0] shown;
 
     // resets and writes that may lower irq
     if (!rst_core_n) begin
@@ -98,14 +100,19 @@ module acq_irq_monitor (
       if (!irq) low_seen = 1;
       if (ahb_hready) begin
         if (!ahb_hresp && !data_cut && data_word == WORD_IRQ_ENABLE) begin
-          enable = data_write ? ahb_hwdata[2:0] : ahb_hrdata[2:0];
+          enable = data_write ? ahb_hwdata[3:0] : ahb_hrdata[3:0];
           enable_known = 1;
           since_raise = 0;
+        end
+        // A CTRL write with bit 3 sets IRQ_TEST whatever else it asks.
+        if (!ahb_hresp && !data_cut && data_word == WORD_CTRL && data_write && ahb_hwdata[3]) begin
+          if (enable[3] && !flags_seen[3]) since_raise = 0;
+          flags_seen[3] = 1;
         end
         if (!ahb_hresp && !data_cut && data_word == WORD_STATUS && !data_write) begin
           shown = flags_of(ahb_hrdata);
           if (enabled && (flags_seen & ~shown) != 0)
-            fail($sformatf("monitor: flags%s read clear after they were read set, with no write of 1 or rst_core_n",
+            fail($sformatf("monitor: flags%s read clear after they were seen set, with no write of 1 or rst_core_n",
                            flag_names(flags_seen & ~shown)));
           if ((shown & ~flags_seen & enable) != 0) since_raise = 0;
           flags_seen = shown;
