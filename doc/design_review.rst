@@ -198,3 +198,35 @@ Release 2.0 respins the block with release 1.2's function in the base layers. Be
      - minor
      - Wording corrected.
      - none needed
+
+Release 2.1 adds the interrupt path test (:doc:`interface`, IRQ_TEST) as a metal-only ECO on release 2.0's spare cells. Before its first full run, the RTL change, the mapping tables (``eco/spares_2_1.tsv``, ``eco/rewires_2_1.tsv``) and the sign-off configuration were read against the interface and the specification by a reviewer who had no part in the ECO. The reviewer traced every net of release 2.0 that the tables name through its cone in release 2.0's final database, derived each spare gate's function from the kit's Liberty, compared the patched next-state and read functions with the RTL of release 2.1 for every input, and found no functional fault. These rows are what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The two spare flops keep SCE and SCD on their ties, while Using a spare in a metal-only fix asks for SCE on the scan enable and SCD on the flop's own Q. In shift they then load their functional D, and IRQ_TEST can set from shifted data that looks like a CTRL write.
+     - minor
+     - The scan enable nets near the register file carry their 8 loads, and scan keeps no state across shift, so the flops keep their ties. The specification (ECO of release 2.1) states the exception and what scan then does not test.
+     - text; ``scan-shift`` through all ten chains on the final database
+   * - R5-2
+     - The ``[frozen]`` table kept ports, outline, pins, pin order and base layers only, so its list of excepted cells guarded nothing, and a stray move of a register to another clock leaf on Metal2 and Metal3 would have passed it.
+     - serious
+     - ``keep`` adds ``netlist`` and ``clock_tree``, with the used spares and the rewired cells excepted.
+     - sign-off ``frozen`` on run 19
+   * - R5-3
+     - The comment of the ``[frozen]`` table said that the power grid stays as it was, while only Metal4 and above are frozen and the grid's Metal1 rails and their Via1 and Via2 stacks are not.
+     - minor
+     - Wording corrected to the grid's straps above Metal3.
+     - text
+   * - R5-4
+     - ``eco-own-checks`` ran ``mask-diff-cases``, whose script did not exist yet.
+     - minor
+     - ``eco/mask_diff_cases.sh`` and its case generator were committed with the ECO.
+     - ``make mask-diff-cases``

@@ -677,7 +677,19 @@ A fix may use any spare cell of any cluster and the tie nets of its cluster. No 
 
 To use a flop, the fix connects CLK to the leaf net of the registers it works with, RESET_B to their reset, D to its logic and SCE to the scan enable with SCD on its own Q, as the scan stage leaves every unstitched flop. The kit's fanout limit of 8 holds on clock nets, so the tree builder puts at most 7 sinks on a leaf, and ``check_spares.py --tree`` fails on a register's leaf net with 8 loads. Every register's leaf therefore has a load free, and the leaf of any register lies within the 150 um of reach plus the 60 um of a leaf cluster from its nearest cluster. Reset nets get no such slack from repair, and about half of them carry 8 loads. A flop without reset takes RESET_B from its cluster's tiehi, which has a load to spare. A flop with reset needs a reset net with a free load, or the cluster's buf_8 inserted into a full one. The new sink changes its leaf net, so the fix must time the clock skew and hold again. The flop stays out of the chains unless the fix also relinks one.
 
-A layout after a fix no longer passes ``check_spares.py`` for the spares it used. The fix lists those cells, and the check is run on the layout before the fix.
+A fix lists the spares it uses in a tab-separated table (``eco/spares_2_1.tsv`` for release 2.1) with one row a spare and the columns ``function``, ``instance``, ``cell``, ``cluster`` and ``pins``. Lines that start with ``#`` are comments, and the first other line is the header. The ``pins`` column gives, as ``PIN=NET`` separated by spaces, every pin that the fix moves off its tie net or connects, outputs included. ``NET`` is a net of the release's final database or a new net whose name starts with ``eco_``, and pins that are not listed stay on their ties.
+
+``eco/check_spare_table.py`` tests the table against the placed database of the release that carries the spares (``make -f flow/flow.mk check-spare-table``, with the table in ``SPARE_TABLE``). It fails on:
+
+- an instance that does not exist or is named twice, or whose cell or cluster differs from the table
+- a spare that is already in use, with an input off the tie nets of its own cluster or a connected output
+- a pin that the cell does not have, a pin that the table leaves on the net it is on, and a row that connects no output
+- a pin moved to a tie net of another cluster, a tie cell that would drive more than 8 inputs after the fix, and a net that two rows drive
+- a table or database that cannot be read, a line that cannot be parsed and a missing column
+
+Nets that the placed database does not hold, such as the leaf nets of the clock tree, are listed in the report but not checked. ``check-spare-table-case`` runs the test on the planted tables ``tests/cases/spares/table_*.tsv``, each of which names its own fault in a ``# fault:`` line, and on a copy of the placed database in which a spare of the example table is already at work.
+
+A layout after the fix is checked by ``check_spares.py --used TABLE``. The spares of the table are listed with their connections and are not held to the rules for unused spares, and a clock leaf that a used spare flop has filled to 8 loads is reported, not failed. A table instance that does not exist or is not a spare fails, and every other rule holds as before. The report and the summary line add the spares used by cell and the spares left in each cluster that gave cells. ``check-spares-final-used`` runs it with ``--tree`` on ``final.odb``. ``check-spares-final-used-case`` wires the example table into a copy of ``final.odb`` and cuts an input of an unused spare in the same cluster, and it passes only if the check fails for that input alone.
 
 Checks
 ~~~~~~
@@ -745,3 +757,45 @@ Release 1.2 added the capture-complete interrupt (STATUS.CAPTURED and IRQ_ENABLE
 The patched copy was synthesised by release 1.1's own script, and the method below is written as it was used. In that netlist we look for the registers that are new (the two flops behind CAPTURED and IRQ_ENABLE[2]) and for the registers whose input cone reads a new one. These are ``irq_level`` and bits 2 and 7 of the AHB read data register, and ``eco/registers.tsv`` lists them, so that the script stops if the synthesis finds any other. Their D cones, from the outputs of registers, macros and ports, are copied into the database as new cells, and every register keeps its name. The old cones lose their loads and are removed cell by cell as far as nothing else reads them, with their antenna diodes.
 
 The new flops are the scan twins of what synthesis chose. They take their clock, reset and scan enable from the nearest flop of the same clock and reset on a leaf clock net, so they become new sinks of existing leaf nets and no trunk gains a pin. Each is stitched into the link of a clk_core chain that passes nearest to it, which leaves every chain's first and last flop as they were. Every cell of release 1.1 is locked, the fill is taken out, and detailed placement puts the new cells on free sites near the registers unit. A new cell may not lie under a clock wire or via below Metal4, since the router must leave those in place, so each such crossing becomes a placement blockage until none is left. Slew and capacitance are repaired with every other cell and net marked as not to be touched. Only the new nets, the nets that gained or lost a pin and the nets whose lower wires cross a new cell are routed again, with every other wire held as in the hold ECO of release 1.1, the clock trunks included. The flow's own hold ECO, fill, GDS and views then run on the result.
+
+ECO of release 2.1
+------------------
+
+Release 2.1 adds the interrupt path test (CTRL.IRQ_TEST, STATUS.IRQ_TEST and IRQ_ENABLE[3], see :doc:`interface`) to release 2.0's layout in the metal layers alone, on release 2.0's spare cells. ``rtl/`` holds release 2.1, and ``eco/base_sources.py`` gives back release 2.0's RTL in ``build/base/`` by ``eco/rtl_2_0.patch``, checking every file against ``eco/rtl_2_0.sha256``. The flow builds release 2.0's layout from it in ``build/flow/``, and ``make check-base`` holds that layout's final DEF to the digest of run 18's (``eco/release_2_0_final_def.sha256``). ``eco/spare_eco.py`` then makes the change on a copy of that database in ``build/eco/flow/``, where the flow's own rules write the timing reports, the GDS and the hand-off views.
+
+The logic is mapped by hand. In release 2.0's netlist we found the nets that the new logic needs, each by tracing its cone to the registers, and the table below uses them. The write strobes and read selects already exist as single nets, so the two new registers need five gates and the two read bits and the interrupt three more.
+
+.. list-table:: Nets of release 2.0 that the ECO reads
+   :header-rows: 1
+
+   * - net
+     - function
+   * - ``net14451``
+     - not (register write to CTRL)
+   * - ``_30434_``
+     - not (register write to STATUS)
+   * - ``net14407``
+     - register write to IRQ_ENABLE
+   * - ``access_wdata[3]``, ``_19730_``
+     - write data bit 3, write data bit 11 inverted
+   * - ``_19611_``, ``net14333``
+     - read address IRQ_ENABLE, read address STATUS, both outside the code window
+   * - ``_30437_``
+     - not (CAPTURED and IRQ_ENABLE[2]), the B input of the NAND3 whose output is ``irq_level``'s D
+   * - ``access_rdata[3]``, ``access_rdata[11]``
+     - read data bits 3 and 11 ahead of the response register's input buffers ``place14097`` and ``place14128``
+
+With ``q`` and ``q_n`` the outputs of the IRQ_TEST flop and ``e`` and ``e_n`` those of the IRQ_ENABLE[3] flop, the spares compute:
+
+- IRQ_TEST: ``D = o21ai(q_n, clear, set_n)``, which is ``set or (q and not clear)``, with ``clear = nor2(_30434_, _19730_)`` and ``set_n = nand2(inv(net14451), access_wdata[3])``. A set and a clear can never come in one write, since they need different addresses.
+- IRQ_ENABLE[3]: ``D = mux2(S = net14407, A0 = e, A1 = access_wdata[3])``.
+- The interrupt: the NAND3 before ``irq_level`` takes ``inv(o21ai(q_n, e_n, _30437_))`` in place of ``_30437_``, which adds the term ``IRQ_TEST and IRQ_ENABLE[3]`` to the OR of the flags.
+- Read bit 3: ``inv(a21oi(_19611_, e, access_rdata[3]))``. Read bit 11: ``mux2(S = net14333, A0 = access_rdata[11], A1 = q)``. Both bits read 0 at their addresses in release 2.0, so the new value can be ORed in or selected.
+
+``eco/spares_2_1.tsv`` lists the twelve spares with their pins, and ``eco/rewires_2_1.tsv`` the three pins of release 2.0's cells that move to the new outputs. Spare inputs that the logic does not use stay on their ties. We took the spares from the four clusters nearest the register file (c064, c065, c071 and c072) and left out every cell whose moved pins hang on a tie net that reaches Metal4 (``spare_c064_lo_0`` and ``spare_c071_lo_2``), because that net would be routed again. Each spare flop joins the clock leaf and the reset net of register-file flops that have a load free: the IRQ_TEST flop those of ``irq_level`` (``clknet_4_7__leaf_clk_core_free_1_output``, ``net16874``), which it feeds through two gates, and the IRQ_ENABLE[3] flop those of four THRESHOLD bits (``clknet_4_15__leaf_clk_core_free_1_output``, ``net16885``). Both leaves are branches of the free-running core clock, and both reset nets come from the core's synchronised reset.
+
+The two flops stay out of the scan chains, and their SCE and SCD stay tied low. This differs from Using a spare in a metal-only fix above, which puts SCE on the scan enable with SCD on the flop's own Q. The scan enable nets near the register file carry their 8 loads, and a flop outside the chains gains nothing from holding in shift, since scan keeps no state across it. In shift the two flops load their functional D, which no chain observes. Scan therefore tests neither flop nor the five gates in front of their D pins, and only the gates behind them are reached from the chains, through ``irq_level`` and the response register.
+
+The router can only route a net whole, so a net that gains a pin is routed again from scratch. Every form of write data bit 3 (``access_wdata[3]``, its inverter's and its buffer's output) runs partly on Metal4 in release 2.0. The ECO therefore gives up ``access_wdata[3]``'s Metal4 jog and routes the net again on Metal2 and Metal3. This is the one change above Metal3, and it removes signal shapes on Metal4 and Via3 only. The clock trunks and the power grid's straps keep every shape. We first tried to leave that net's wire in place and reach it through one of its load pins with a separate tap net, joined to the net after routing, and the router left shorts at that pin against the net's own held via.
+
+Every other net stays as routed. ``eco/spare_eco.py`` connects the tables' pins and routes again, on Metal2 and Metal3 with Metal1 for pin access, the new nets, the nets that gain or lose a pin (the tie nets of the used spares among them) and the nets of release 2.0 whose Metal1 or Metal2 shapes cross a used spare, since a spare's pins were free to be crossed while it was unused. A crossing net that reaches above Metal3 or is a clock net stays as routed. The router holds every other net as an obstruction, as in the hold ECO. The script stops on a router violation, on an unrouted net and on any wire of a rerouted net above Metal3. No cell is added, moved or resized, and fill and filler stay.

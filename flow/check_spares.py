@@ -33,6 +33,7 @@ parser.add_argument("--report", required=True)
 parser.add_argument("--picture", help="also draw the spares among the placed cells (ImageMagick MVG)")
 parser.add_argument("--tree", action="store_true",
                     help="the clock tree is built: every leaf net of a register must have a load to spare")
+parser.add_argument("--used", help="spare table of a metal-only fix: its spares are taken as used")
 arguments = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -57,6 +58,35 @@ def other_pins(net, own):
     pins = [iterm for iterm in net.getITerms() if iterm.getInst().getName() != own.getName()]
     return pins + list(net.getBTerms())
 
+
+# Spares of the fix
+used = set()
+if arguments.used:
+    try:
+        with open(arguments.used, encoding="utf-8") as handle:
+            table = [line.rstrip("\n").split("\t") for line in handle
+                     if line.strip() and not line.lstrip().startswith("#")]
+    except (OSError, UnicodeDecodeError) as error:
+        fail("used table unreadable", f"{arguments.used}: {getattr(error, 'strerror', None) or error}")
+        table = []
+    if table and "instance" in table[0]:
+        column = table[0].index("instance")
+        for number, fields in enumerate(table[1:], 1):
+            if len(fields) <= column or not fields[column].strip():
+                fail("used table unreadable", f"{arguments.used}: row {number} has no instance")
+            else:
+                used.add(fields[column].strip())
+    elif table:
+        fail("used table unreadable", f"{arguments.used}: no instance column in the header")
+    if not used and "used table unreadable" not in findings:
+        fail("used table unreadable", f"{arguments.used} names no spare")
+    for name in sorted(used):
+        inst = block.findInst(name)
+        match = SPARE_NAME.match(name)
+        if inst is None:
+            fail("used spare not found", name)
+        elif match is None or match.group(2) not in PLAN:
+            fail("used instance not a spare", f"{name} ({inst.getMaster().getName()})")
 
 # Spares by cluster
 spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
@@ -115,6 +145,20 @@ for cluster, members in sorted(clusters.items()):
                            f"loads {len(loads)}")
             continue
         if kind not in PLAN:
+            continue
+
+        # Used spare: connections listed, supply pins checked
+        if name in used:
+            pins = []
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    if net is None or net.getSigType() != iterm.getSigType():
+                        fail("supply pin off its net", f"{name}/{iterm.getMTerm().getName()}")
+                    continue
+                pins.append(f"{iterm.getMTerm().getName()}={net.getName() if net is not None else 'open'}")
+            listing.append(f"c{cluster} {name:<24} {inst.getMaster().getName():<16} {x:9.2f} {y:9.2f}  "
+                           f"used {' '.join(sorted(pins))}")
             continue
 
         ties = []
@@ -189,6 +233,7 @@ for register in registers:
 # holds on clocks, so every net that clocks a flop keeps one load free. Antenna diodes are
 # no fanout, and the nets that feed clock gates take no spare flop.
 leaf_loads = collections.Counter()
+leaf_notes = []
 if arguments.tree:
     leaf_nets = {}
     for register in registers:
@@ -200,7 +245,11 @@ if arguments.tree:
         loads = sum(1 for iterm in net.getITerms()
                     if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna"))
         leaf_loads[loads] += 1
-        if loads >= TIE_FANOUT:
+        joined = sorted(iterm.getInst().getName() for iterm in net.getITerms()
+                        if iterm.getInst().getName() in used and iterm.getMTerm().getName() == "CLK")
+        if loads == TIE_FANOUT and joined:
+            leaf_notes.append(f"clock leaf joined by a used spare: {name} has {loads} loads ({', '.join(joined)})")
+        elif loads >= TIE_FANOUT:
             fail("clock leaf without a free load", f"{name} has {loads} loads")
 
 # Report
@@ -227,6 +276,35 @@ if arguments.tree:
     lines.append("clock leaf nets of registers by load count: "
                  + ", ".join(f"{loads} loads {count}" for loads, count in sorted(leaf_loads.items())))
     summary += f", {sum(leaf_loads.values())} clock leaf nets with at most {max(leaf_loads, default=0)} loads"
+    lines += leaf_notes
+
+# Spares used and left
+if arguments.used:
+    kinds = list(PLAN)
+    used_types = collections.Counter(inst.getMaster().getName() for members in clusters.values()
+                                     for kind, inst in members if kind in PLAN and inst.getName() in used)
+    left = {}
+    for cluster, members in sorted(clusters.items()):
+        left[cluster] = collections.Counter(kind for kind, inst in members
+                                            if kind in PLAN and inst.getName() not in used)
+    taken = {cluster: sum(1 for kind, inst in members if kind in PLAN and inst.getName() in used)
+             for cluster, members in clusters.items()}
+    touched = sorted(cluster for cluster, count in taken.items() if count)
+    total = sum(sum(counts.values()) for counts in left.values())
+    lines += ["", f"spares used, from {arguments.used}"] + [f"{cell:<20} {count:>5}"
+                                                         for cell, count in sorted(used_types.items())]
+    lines += ["", "spares left in the clusters with used cells",
+              f"{'cluster':<7} {'used':>4} {'left':>4}  " + " ".join(f"{kind:>6}" for kind in kinds)]
+    for cluster in touched:
+        lines.append(f"c{cluster:<6} {taken[cluster]:>4} "
+                     f"{sum(left[cluster].values()):>4}  " + " ".join(f"{left[cluster][kind]:>6}" for kind in kinds))
+    lines.append(f"spares left {total} in {len(clusters)} clusters, {len(clusters) - len(touched)} of them untouched")
+    summary += f", spares used {sum(used_types.values())}"
+    if used_types:
+        summary += f" ({', '.join(f'{cell} {count}' for cell, count in sorted(used_types.items()))})"
+    summary += ", spares left " + "".join(f"c{cluster} {sum(left[cluster].values())}, " for cluster in touched)
+    summary += f"{total} in all"
+
 for kind, details in sorted(findings.items()):
     lines += [f"FAIL {kind}: {detail}" for detail in details]
 with open(arguments.report, "w") as report:
@@ -269,6 +347,8 @@ for kind, details in sorted(findings.items()):
         print(f"FAIL {kind}: {detail}")
     if len(details) > 10:
         print(f"FAIL {kind}: {len(details) - 10} more in {arguments.report}")
+for note in leaf_notes:
+    print(note)
 if findings:
     counts = ", ".join(f"{kind} {len(details)}" for kind, details in sorted(findings.items()))
     print(f"check_spares: FAIL, {counts}; {summary}")

@@ -1,0 +1,118 @@
+# Release 2.1: the interrupt path test as a metal-only ECO on release 2.0's spare cells
+#
+# FLOW_BUILD holds release 2.0's layout, built from release 2.0's RTL (eco/base_sources.py)
+# and checked against release 2.0's final DEF. The ECO, its views and its own checks live
+# in ECO_FLOW, and the flow's own rules run there with the final database taken as built.
+
+ECO_FLOW ?= build/eco/flow
+ECO_THREADS := 8
+ECO_FLOW_MAKE := $(MAKE) -f flow/flow.mk FLOW_BUILD=$(ECO_FLOW) DESIGN_JSON=design.json FLOW_THREADS=$(ECO_THREADS) \
+  -o $(ECO_FLOW)/stamps/antenna_eco.sha256
+SPARE_TABLE ?= eco/spares_2_1.tsv
+REWIRE_TABLE ?= eco/rewires_2_1.tsv
+BASE_DEF_DIGEST := eco/release_2_0_final_def.sha256
+
+# The hand-off set and the power by class follow release 2.1
+HANDOFF_SOURCE ?= $(ECO_FLOW)
+POWER_DB ?= $(ECO_FLOW)/final.odb
+
+.PHONY: check-base check-base-case eco-synth eco-apply eco-views eco-own-checks eco-checks-base eco-checks-final \
+  eco-trunk-compare eco-trunk-compare-case mask-diff mask-diff-cases
+
+# Release 2.0's final DEF, byte for byte as run 18 built it
+BASE_DEF ?= $(FLOW_BUILD)/final.def
+check-base:
+	@[ -f $(BASE_DEF) ] || { echo "check-base: no $(BASE_DEF)"; exit 1; }
+	@found=$$(sha256sum < $(BASE_DEF) | cut -c1-64); \
+	expected=$$(grep -v "^#" $(BASE_DEF_DIGEST) | cut -c1-64); \
+	if [ -n "$$expected" ] && [ "$$found" = "$$expected" ]; then echo "check-base: $(BASE_DEF) is release 2.0's (run 18)"; \
+	else echo "check-base: $(BASE_DEF) is not release 2.0's: sha256 $$found, run 18 $$expected"; exit 1; fi
+
+# The digest check must reject a copy of the DEF with one wire moved by one database unit
+check-base-case:
+	@mkdir -p $(FLOW_BUILD)/cases
+	$(PYTHON) tests/cases/eco/nudge_def.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/cases/nudged.def
+	@$(MAKE) --no-print-directory check-base BASE_DEF=$(FLOW_BUILD)/cases/nudged.def > $(FLOW_BUILD)/cases/check_base.log 2>&1; \
+	status=$$?; grep "^check-base" $(FLOW_BUILD)/cases/check_base.log; \
+	if [ $$status -ne 0 ] && grep -q "is not release 2.0's" $(FLOW_BUILD)/cases/check_base.log; then \
+	  echo "check-base rejected the DEF with one wire moved"; \
+	else echo "check-base did not reject the DEF with one wire moved as it must"; exit 1; fi
+
+# Synthesis of release 2.1's RTL, which equivalence compares with the patched netlist
+eco-synth:
+	$(ECO_FLOW_MAKE) synth
+
+$(ECO_FLOW)/stamps/spare_eco.sha256: $(FLOW_BUILD)/final.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(SPARE_TABLE) $(REWIRE_TABLE) eco/spare_eco.py \
+	  flow/held_wires.py flow/openroad_tcl.py $(ROUTE_SCRIPTS) $(KIT_VIEWS))
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/stamps/spare_eco.sha256
+	$(MAKE) check-base
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	cp $(FLOW_BUILD)/final.odb $(ECO_FLOW)/base.odb
+	cp $(FLOW_BUILD)/final.def $(ECO_FLOW)/base.def
+	cp $(FLOW_BUILD)/scan.odb $(ECO_FLOW)/scan.odb
+	cp $(FLOW_BUILD)/reports/scan_chains.txt $(ECO_FLOW)/reports/scan_chains.txt
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_INPUT=base.odb ECO_OUTPUT=final.odb \
+	  ECO_SPARES=$(SPARE_TABLE) ECO_REWIRES=$(REWIRE_TABLE) \
+	  $(OPENROAD) -no_init -python -exit eco/spare_eco.py > $(ECO_FLOW)/logs/spare_eco.log 2>&1; status=$$?; \
+	echo "spare_eco: $$(( $$(date +%s) - start )) s" > $(ECO_FLOW)/reports/spare_eco.runtime; \
+	grep "^spare_eco\|^check_routed\|^tcl:" $(ECO_FLOW)/logs/spare_eco.log | tail -n 20; exit $$status
+
+eco-apply: $(ECO_FLOW)/final.odb
+
+# Timing, GDS and hand-off views of the ECO database by the flow's own rules
+eco-views: eco-synth $(ECO_FLOW)/final.odb
+	$(ECO_FLOW_MAKE) views
+
+# Own checks of release 2.1. The stages before the final database are release 2.0's, so
+# their checks run on FLOW_BUILD; the checks of the final layout run on the ECO's. The
+# spare check's planted cases need spares that no fix has used, so they run on release 2.0's.
+eco-own-checks:
+	$(MAKE) -k eco-checks-base eco-checks-final eco-trunk-compare eco-trunk-compare-case mask-diff mask-diff-cases \
+	  check-base check-base-case
+
+eco-checks-base:
+	$(MAKE) -f flow/flow.mk -k check-floorplan check-floorplan-case check-clock check-clock-cases \
+	  check-spares check-spares-case check-spares-final-case check-spares-final-used-case check-spare-table check-spare-table-case \
+	  power-sources route-summary buffer-census
+
+eco-checks-final:
+	$(ECO_FLOW_MAKE) -k check-floorplan-final check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case \
+	  trunk-report trunk-report-case check-footprint check-footprint-case xcheck-netlist xcheck-netlist-case \
+	  check-spares-final-used check-ties check-ties-case strict-antenna strict-antenna-case
+
+# Every clock trunk of release 2.1 identical to release 2.0's: rule, driver, pins and wire
+eco-trunk-compare:
+	@mkdir -p $(ECO_FLOW)/reports
+	$(OPENROAD) -no_init -python -exit eco/trunk_compare.py --before $(FLOW_BUILD)/final.odb --after $(ECO_FLOW)/final.odb \
+	  --report $(ECO_FLOW)/reports/trunk_compare.txt
+
+# The comparison must reject a copy of the ECO's database with one trunk run moved by a
+# track, and name that net alone
+eco-trunk-compare-case:
+	@mkdir -p $(ECO_FLOW)/cases
+	$(OPENROAD) -no_init -python -exit tests/cases/trunk/trunk_shifted.py $(ECO_FLOW)/final.odb \
+	  $(ECO_FLOW)/cases/trunk_shifted.odb > $(ECO_FLOW)/cases/trunk_shifted_make.log 2>&1 \
+	  || { tail $(ECO_FLOW)/cases/trunk_shifted_make.log; exit 1; }
+	@$(OPENROAD) -no_init -python -exit eco/trunk_compare.py --before $(ECO_FLOW)/final.odb --after $(ECO_FLOW)/cases/trunk_shifted.odb \
+	  --report $(ECO_FLOW)/cases/trunk_shifted.txt > $(ECO_FLOW)/cases/trunk_shifted.log 2>&1; \
+	status=$$?; tail -n 1 $(ECO_FLOW)/cases/trunk_shifted.log; \
+	net=$$(sed -n 's/^net //p' $(ECO_FLOW)/cases/trunk_shifted_make.log); \
+	failed=$$(sed -n 's/^net \([^ ]*\) FAIL$$/\1/p' $(ECO_FLOW)/cases/trunk_shifted.txt); \
+	if [ $$status -eq 1 ] && [ -n "$$net" ] && [ "$$failed" = "$$net" ] \
+	  && tail -n 1 $(ECO_FLOW)/cases/trunk_shifted.txt | grep -q "^trunk_compare: FAIL"; then \
+	  echo "trunk_compare.py rejected the trunk run of $$net moved by a track"; \
+	else echo "trunk_compare.py did not reject the moved trunk run of $${net:-an unknown net} alone as it must"; exit 1; fi
+
+MASK_DIFF_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+
+# GDS layers that differ from release 2.0's, the masks to cut again; only the layers of a
+# metal-only change on Metal1 to Metal3 may differ
+mask-diff: $(ECO_FLOW)/final.gds
+	$(KLAYOUT_PYTHON) eco/mask_diff.py --before $(FLOW_BUILD)/final.gds --after $(ECO_FLOW)/final.gds --top $(DESIGN_TOP) \
+	  --report $(ECO_FLOW)/reports/mask_diff.txt --expect-only $(MASK_DIFF_LAYERS)
+
+mask-diff-cases:
+	eco/mask_diff_cases.sh $(ECO_FLOW)/mask_diff_cases
