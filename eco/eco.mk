@@ -106,13 +106,20 @@ eco-trunk-compare-case:
 	  echo "trunk_compare.py rejected the trunk run of $$net moved by a track"; \
 	else echo "trunk_compare.py did not reject the moved trunk run of $${net:-an unknown net} alone as it must"; exit 1; fi
 
-MASK_DIFF_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
-
-# GDS layers that differ from release 2.0's, the masks to cut again; only the layers of a
-# metal-only change on Metal1 to Metal3 may differ
+# GDS layers that differ from release 2.0's, the masks to cut again. Besides Metal1 to Metal3,
+# Via3 and Metal4 may differ, because access_wdata[3] gives up its Metal4 jog; sign-off's
+# frozen check holds every other net's wire on those layers.
+MASK_DIFF_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 mask-diff: $(ECO_FLOW)/final.gds
 	$(KLAYOUT_PYTHON) eco/mask_diff.py --before $(FLOW_BUILD)/final.gds --after $(ECO_FLOW)/final.gds --top $(DESIGN_TOP) \
 	  --report $(ECO_FLOW)/reports/mask_diff.txt --expect-only $(MASK_DIFF_LAYERS)
 
 mask-diff-cases:
 	eco/mask_diff_cases.sh $(ECO_FLOW)/mask_diff_cases
+
+# Picture of the used spares for the run record (ImageMagick); selections need the GUI, offscreen
+.PHONY: spare-image
+spare-image: $(ECO_FLOW)/final.odb eco/spare_image.tcl $(SPARE_TABLE)
+	FLOW_BUILD=$(ECO_FLOW) SPARE_TABLE=$(SPARE_TABLE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit eco/spare_image.tcl \
+	  > $(ECO_FLOW)/logs/spare_image.log 2>&1 || { tail $(ECO_FLOW)/logs/spare_image.log; exit 1; }
+	convert $(ECO_FLOW)/spares_used.png -resize 1000x -colors 64 PNG8:runs/19_spares_used.png
