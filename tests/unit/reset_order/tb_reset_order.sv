@@ -280,7 +280,7 @@ module tb_reset_order;
     static function automatic logic [31:0] write_mask(input int word);
       if (word >= WORD_CODE) return '1;
       case (word)
-        4: return 32'h0000_0007;
+        4: return 32'h0000_000F;
         5: return 32'hFFFF_FFFF;
         6: return 32'h0000_1F07;
         7: return 32'h01FF_7FFF;
