@@ -794,7 +794,7 @@ With ``q`` and ``q_n`` the outputs of the IRQ_TEST flop and ``e`` and ``e_n`` th
 
 ``eco/spares_2_1.tsv`` lists the twelve spares with their pins, and ``eco/rewires_2_1.tsv`` the three pins of release 2.0's cells that move to the new outputs. Spare inputs that the logic does not use stay on their ties. We took the spares from the four clusters nearest the register file (c064, c065, c071 and c072) and left out every cell whose moved pins hang on a tie net that reaches Metal4 (``spare_c064_lo_0`` and ``spare_c071_lo_2``), because that net would be routed again. Each spare flop joins the clock leaf and the reset net of register-file flops that have a load free: the IRQ_TEST flop those of ``irq_level`` (``clknet_4_7__leaf_clk_core_free_1_output``, ``net16874``), which it feeds through two gates, and the IRQ_ENABLE[3] flop those of four THRESHOLD bits (``clknet_4_15__leaf_clk_core_free_1_output``, ``net16885``). Both leaves are branches of the free-running core clock, and both reset nets come from the core's synchronised reset.
 
-The two flops stay out of the scan chains, and their SCE and SCD stay tied low. This differs from Using a spare in a metal-only fix above, which puts SCE on the scan enable with SCD on the flop's own Q. The scan enable nets near the register file carry their 8 loads, and a flop outside the chains gains nothing from holding in shift, since scan keeps no state across it. In shift the two flops load their functional D, which no chain observes. Scan therefore tests neither flop nor the five gates in front of their D pins, and only the gates behind them are reached from the chains, through ``irq_level`` and the response register.
+The two flops stay out of the scan chains, and their SCE and SCD stay tied low. This differs from Using a spare in a metal-only fix above, which puts SCE on the scan enable with SCD on the flop's own Q. The scan enable nets near the register file carry their 8 loads, and a flop outside the chains gains nothing from holding in shift, since scan keeps no state across it. In shift the two flops load their functional D, which no chain observes. Scan therefore tests neither flop nor the five gates in front of their D pins, and only the gates behind them are reached from the chains, through ``irq_level`` and the response register. Counted by pins, those seven cells carry 26 pins and 52 stuck-at faults that no scan pattern can reach, in a block of about 48,000 cells. No ATPG has been run on the block, so no coverage figure is given for it.
 
 The router can only route a net whole, so a net that gains a pin is routed again from scratch. Every form of write data bit 3 (``access_wdata[3]``, its inverter's and its buffer's output) runs partly on Metal4 in release 2.0. The ECO therefore gives up ``access_wdata[3]``'s Metal4 jog and routes the net again on Metal2 and Metal3. This is the one change above Metal3, and it removes signal shapes on Metal4 and Via3 only. The clock trunks and the power grid's straps keep every shape. We first tried to leave that net's wire in place and reach it through one of its load pins with a separate tap net, joined to the net after routing, and the router left shorts at that pin against the net's own held via.
 

@@ -265,6 +265,13 @@ Clock gating
 
 Six runs power up in the six release orders of the three resets, with the resets asserted from time zero, and stay idle and then serve bus traffic. One run loads the code memory and runs two searches, and requires the accumulate gate to open on each of the 1,023 bins and every checked gate to open at least once. Three runs pull ``rst_core_n`` low in mid-search while the accumulate or hold gate is open, for 47.3 ns, 1 us and 3.1 ns, and require every gate to be closed four cycles after the release. The script also builds a copy of the RTL in which the bin reader's ``accumulate`` register has no reset, which is the change of the surviving mutant 3 (see Mutants), and requires the power-up run and the three mid-search reset runs to fail by a check. With the RTL of commit 7103836 (unchanged since 075d2bc) all ten runs passed and the four planted-fault runs failed as required, in 59 s on 4 cores. The pin gates of buffers 1 to 4 are only seen closed, since a one-segment capture never reaches those buffers, and ABORT, a reset during the capture and ``scan_en`` are not exercised here.
 
+Results of release 2.1 (runs 19 and 20)
+---------------------------------------
+
+Run 19 made release 2.1's spare-cell ECO on the working checkout's build of release 2.0 and ran parts of the sign-off on it (:doc:`../runs/19_eco`): frozen, structure, crossings, electrical, size, equiv, rtl, slack, routing and antenna all passed, and so did every own check of ``make eco-own-checks``.
+
+Run 20 is release 2.1, built from a clean checkout (:doc:`../runs/20_release`). Release 2.0's final DEF equalled run 18's digest, and the ECO's final DEF was byte-identical to run 19's. ``make signoff`` ran the whole sign-off of release 2.1, which ended SIGNOFF PASS with 31 checks passed, the lock compared and frozen passed against release 2.0's final database, with 0 cells added, removed, resized or moved. The bench passed 17 of 17 items on the RTL and gatesim 24 of 24 on the netlists, with 98.67% of lines and 97.99% of branches covered and 29 of 30 and 20 of 20 mutants caught (mutant 3 survives as before). Equivalence proved the patched netlist equal to release 2.1's synthesis. One own check failed in that run: the reset order unit test kept release 2.0's three-bit IRQ_ENABLE in its register model and failed 36 of its 37 sequences on bit 3's read-back. Its mask was corrected (commit 09e2355), and it then passed 37 of 37 in the working checkout, as did the clock gating unit test (14 of 14), which make had stopped before in run 20. Every other own check passed and rejected its planted input.
+
 Results of run 15 (release 2.0 respin)
 --------------------------------------
 
@@ -516,15 +523,15 @@ Sign-off left five checks with nothing to judge on run 8. The other rows are wha
    * - faults (sign-off)
      - no ``[[fault]]`` is listed. The project plants its bad inputs in the own checks' case targets instead.
    * - record (sign-off)
-     - passed in run 18's whole sign-off and its release run, which compared 16 figures with run 15's in ``runs/signoff.csv``. The recording run on run 18's build (a clean clone of commit 29cebac) wrote run 18's figures there with ``--record`` and so compared nothing itself. Run 12's runs did the same against run 10's figures.
+     - passed in run 20's whole sign-off of release 2.1, which compared 16 figures with run 18's in ``runs/signoff.csv``, and in run 18's whole sign-off and its release run, which compared them with run 15's. No recording run has been made on release 2.1. The recording run on run 18's build (a clean clone of commit 29cebac) wrote run 18's figures there with ``--record`` and so compared nothing itself. Run 12's runs did the same against run 10's figures.
    * - metal density
      - not checked. The kit's density rules apply after fill, and the block's GDS has filler cells but no metal fill.
    * - inside the SRAMs
      - DRC and LVS take the kit's SRAMs as black boxes, and the crossing check does not see crossings inside a 2P macro, which takes two unrelated clocks.
    * - scan
-     - equivalence is proved with ``scan_en`` low and ``scan_out`` is not compared. Scan is checked only by the own shift through the chains. No capture, ATPG or fault coverage was run.
-   * - 12 compare points of the RTL check (13 on releases 1.1 and 1.2)
-     - not proved, among them the detector's partial squares ``partial0_1[45]``, ``partial1_1[44]`` and ``partial1_1[45]``. On run 18 (release 2.0) sign-off's note says that 12 of 21,208 compare points rest on 20,000 random cycles. On releases 1.1 and 1.2, 13 rested on 64 random runs of 20,000 cycles without a difference.
+     - equivalence is proved with ``scan_en`` low and ``scan_out`` is not compared. Scan is checked only by the own shift through the chains. No capture, ATPG or fault coverage was run. Release 2.1's two spare flops are in no chain, and scan reaches neither them nor the five gates before their D pins (:doc:`specification`, ECO of release 2.1).
+   * - 13 compare points of the RTL check on release 2.1 (12 on release 2.0, 13 on releases 1.1 and 1.2)
+     - not proved, among them the detector's partial squares ``partial0_1[45]``, ``partial0_1[46]`` and ``partial1_1[44]``. On run 20 (release 2.1) sign-off's note says that 13 of 21,214 compare points rest on 20,000 random cycles, and on run 18 (release 2.0) 12 of 21,208. On releases 1.1 and 1.2, 13 rested on 64 random runs of 20,000 cycles without a difference.
    * - crossings in shift mode
      - not searched, because that mode only shifts the scan chains. Elsewhere the check covers structure only, and the data's stability is left to the bench.
    * - timing simulation

@@ -183,6 +183,24 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
      - final DEF byte-identical to run 17's; cells 815,920 um2; power 5.790 mW; insertion 2.223 ns, skew 0.491 ns; ``make signoff`` 2 h 40 min
+   * - 19
+     - 0581b5b
+     - release 2.1's spare-cell ECO on the working checkout's build of release 2.0, six trials; parts of sign-off and ``make eco-own-checks`` passed
+     - +0.282
+     - 0
+     - +0.053
+     - 0
+     - 0 (router)
+     - 13 spares used, 71 nets routed again; Metal4 and Via3 change on ``access_wdata[3]``
+   * - 20
+     - be059ab
+     - release 2.1 from a clean checkout: ``make signoff`` (SIGNOFF PASS, 31 passed, lock compared, frozen against release 2.0), own checks but the reset order unit test passed, ``make handoff`` and its read-back passed, ``make release`` SIGNOFF PASS
+     - +0.282
+     - 0
+     - +0.053
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
+     - base DEF equal to run 18's, ECO DEF byte-identical to run 19's; cells 815,919 um2, 0 added or moved; power 5.804 mW; insertion 2.223 ns, skew 0.492 ns; ``make signoff`` 3 h 6 min
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
@@ -209,4 +227,6 @@ Records:
 - :doc:`16_release` (run 16, release 2.0 candidate)
 - :doc:`17_release` (run 17, release 2.0 with antenna diodes at SRAM inputs)
 - :doc:`18_release` (run 18, release 2.0 from a clean checkout)
+- :doc:`19_eco` (run 19, release 2.1's spare-cell ECO in the working checkout)
+- :doc:`20_release` (run 20, release 2.1 from a clean checkout)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)
