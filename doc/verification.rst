@@ -270,7 +270,7 @@ Results of release 2.1 (runs 19 and 20)
 
 Run 19 made release 2.1's spare-cell ECO on the working checkout's build of release 2.0 and ran parts of the sign-off on it (:doc:`../runs/19_eco`): frozen, structure, crossings, electrical, size, equiv, rtl, slack, routing and antenna all passed, and so did every own check of ``make eco-own-checks``.
 
-Run 20 is release 2.1, built from a clean checkout (:doc:`../runs/20_release`). Release 2.0's final DEF equalled run 18's digest, and the ECO's final DEF was byte-identical to run 19's. ``make signoff`` ran the whole sign-off of release 2.1, which ended SIGNOFF PASS with 31 checks passed, the lock compared and frozen passed against release 2.0's final database, with 0 cells added, removed, resized or moved. The bench passed 17 of 17 items on the RTL and gatesim 24 of 24 on the netlists, with 98.67% of lines and 97.99% of branches covered and 29 of 30 and 20 of 20 mutants caught (mutant 3 survives as before). Equivalence proved the patched netlist equal to release 2.1's synthesis. One own check failed in that run: the reset order unit test kept release 2.0's three-bit IRQ_ENABLE in its register model and failed 36 of its 37 sequences on bit 3's read-back. Its mask was corrected (commit 09e2355), and it then passed 37 of 37 in the working checkout, as did the clock gating unit test (14 of 14), which make had stopped before in run 20. Every other own check passed and rejected its planted input.
+Run 20 is release 2.1, built from a clean checkout (:doc:`../runs/20_release`). Release 2.0's final DEF equalled run 18's digest, and the ECO's final DEF was byte-identical to run 19's. ``make signoff`` ran the whole sign-off of release 2.1, which ended SIGNOFF PASS with 31 checks passed, the lock compared and frozen passed against release 2.0's final database, with 0 cells added, removed, resized or moved. The bench passed 17 of 17 items on the RTL and gatesim 24 of 24 on the netlists, with 98.67% of lines and 97.99% of branches covered and 29 of 30 and 20 of 20 mutants caught (mutant 3 survives as before). Equivalence proved the patched netlist equal to release 2.1's synthesis. One own check failed in that run: the reset order unit test kept release 2.0's three-bit IRQ_ENABLE in its register model and failed 36 of its 37 sequences on bit 3's read-back. Its mask was corrected (commit 09e2355), and ``make unit`` then passed all four unit tests in the same checkout at commit bce835e, the reset order test with 37 of 37 sequences and the clock gating test, which make had stopped before, with 14 of 14. Every other own check passed and rejected its planted input.
 
 Results of run 15 (release 2.0 respin)
 --------------------------------------

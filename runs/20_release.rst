@@ -23,7 +23,7 @@ Results
 
 ``signoff run signoff/acq_engine.toml -j 12 --out build/signoff/full`` (``make signoff``): SIGNOFF PASS, 31 passed, with the lock compared. Rebuilt, levels and faults were N/A. ``frozen`` passed 16 of 16 items against release 2.0's final database: 0 cells added, removed, resized or moved, ``nets_rerouted`` 66, and the except list allowed 16 netlist changes, 2 clock tree changes and one net on Metal4 and Via3. Equivalence proved the patched netlist equal to release 2.1's synthesis, and ``rtl`` the final netlist equal to release 2.1's RTL. The bench passed 17 of 17 items, gatesim 24 of 24, coverage 98.67% of lines and 97.99% of branches, and mutants 29 of 30 and 20 of 20 (mutant 3 survives as before). DRC ran the kit's main and extra rules with no marker, and its note says that density was not checked. The record check compared 16 figures with run 18's row of ``runs/signoff.csv`` and passed.
 
-The own checks passed but one. ``tests/unit/reset_order`` failed 36 of its 37 sequences with ``IRQ_ENABLE reads 0x0000000f with OKAY, expected 0x00000007``, because its register model kept release 2.0's three-bit IRQ_ENABLE. The test's mask became 0xF in commit 09e2355, and it then passed 37 of 37 in the working checkout. Since make stops the unit target at its first failure, the clock gating unit test did not run in run 20, and it passed 14 of 14 in the working checkout on the same RTL. The other own checks passed and rejected their planted inputs: the base digest, the spare table test (13 spares in 4 clusters), ``check_spares.py --used``, the mask comparison and its 18 cases, the trunk comparison (523 trunk nets identical to release 2.0's), the trunk report (0 of 523 trunk nets off the rule), the scan shift through 10 of 10 chains, the scan chain ends, the clock report, the footprint, the tie nets, the four-state checks, the landing check and the strict antenna deck (no marker).
+The own checks passed but one. ``tests/unit/reset_order`` failed 36 of its 37 sequences with ``IRQ_ENABLE reads 0x0000000f with OKAY, expected 0x00000007``, because its register model kept release 2.0's three-bit IRQ_ENABLE. The test's mask became 0xF in commit 09e2355. Since make stops the unit target at its first failure, the clock gating unit test did not run in ``make signoff``. After the fast-forward to bce835e, ``make unit`` ran in the same clean checkout and passed all four unit tests (9, 26, 37 and 14 passed, 185 s). The other own checks passed and rejected their planted inputs: the base digest, the spare table test (13 spares in 4 clusters), ``check_spares.py --used``, the mask comparison and its 18 cases, the trunk comparison (523 trunk nets identical to release 2.0's), the trunk report (0 of 523 trunk nets off the rule), the scan shift through 10 of 10 chains, the scan chain ends, the clock report, the footprint, the tie nets, the four-state checks, the landing check and the strict antenna deck (no marker).
 
 .. list-table:: Release 2.0 against release 2.1 (sign-off's figures unless an own check is named)
    :header-rows: 1
@@ -143,7 +143,7 @@ The picture shows the used spares (filled) and their new nets, clusters c071 and
 What failed or went unchecked
 -----------------------------
 
-- The reset order unit test failed in ``make signoff`` on its register model's IRQ_ENABLE mask, so ``make signoff`` exited with 2, and the clock gating unit test after it did not run in this run. Both passed in the working checkout after the fix (commit 09e2355), on the same RTL. The run was not repeated.
+- The reset order unit test failed in ``make signoff`` on its register model's IRQ_ENABLE mask, so ``make signoff`` exited with 2, and the clock gating unit test after it did not run there. After the fix (commit 09e2355), ``make unit`` passed all four unit tests in the same checkout at bce835e. ``make signoff`` itself was not repeated.
 - The change is not metal-only above Metal3. ``access_wdata[3]`` gained two loads and was routed again whole on Metal2 and Metal3, which removed its 6 Metal4 and 4 Via3 shapes. The Metal4 and Via3 masks therefore change with Metal1 to Metal3, Via1 and Via2. Every form of write data bit 3 runs partly on Metal4 in release 2.0, and a tap that kept the old wire left router shorts at the load pin it joined (:doc:`19_eco`). The clock trunks and the TopMetal straps are unchanged, and sign-off's frozen check holds every other net's wire on Metal4 and above.
 - The two spare flops keep SCE and SCD tied low and are in no chain. Scan reaches neither them nor the five gates before their D pins, 52 stuck-at faults counted by pins, and no ATPG has measured what that does to coverage.
 - The bench has no run of its own for IRQ_TEST, because sign-off allows twelve runs and all are taken. The checks sit in ``ahb_protocol`` and ``captured_irq`` (:doc:`../doc/verification`, IRQ_TEST checks). START with CTRL bit 3 while idle and a CTRL write cut by ``rst_ahb_n`` are not tried. The twelve runs counted 34 s of the 40 s that ``design.json`` allows in this sign-off.

@@ -62,7 +62,7 @@ Other targets: `make place` (the flow to placement, each stage rerun only when i
 
 ## Release
 
-Release 2.1 is commit bce835e, signed off on run 20 ([runs/20_release.rst](runs/20_release.rst)). From a clean checkout with `build/` linked to an empty folder, `make signoff` built release 2.0's layout from release 2.0's RTL, found its final DEF equal to run 18's, applied the spare-cell ECO and ran release 2.1's whole sign-off, which ended SIGNOFF PASS with 31 passed, the lock compared and the frozen check against release 2.0 passed (0 cells added, removed, resized or moved). Every own check passed but the reset order unit test, whose register model still took IRQ_ENABLE as three bits. Its mask was corrected in commit 09e2355, and it passed in the working checkout with the clock gating unit test that make had stopped before. The clean checkout was fast-forwarded from commit 0581b5b to be059ab while release 2.0 was being placed, and to bce835e before the hand-off, neither change reaching a flow stage. `make handoff` and `make handoff-readback` then built and read back release 2.1's hand-off set, whose manifest names bce835e for each file, with the figures of release 2.0 (LEF against GDS exact, the model within 11.4 ps of the flat netlist, 178 of 178 pins routed at chip level, the footprint as recorded). `make release` (`signoff run signoff/acq_engine.toml --release`) on that build ended SIGNOFF PASS with 31 passed, the lock compared and `signoff/pending` empty. Figures: setup +0.282 ns, hold +0.053 ns at the fast corner, 5.804 mW against release 2.0's 5.790, insertion 2.223 ns and skew 0.492 ns, and the cells, area and pins of release 2.0. The change is not metal-only above Metal3: one signal net, `access_wdata[3]`, lost its Metal4 jog when it was routed again for its two new loads, so the Metal4 and Via3 masks are cut again with Metal1 to Metal3, Via1 and Via2 ([doc/specification.rst](doc/specification.rst), ECO of release 2.1). The clock trunks and the TopMetal straps are unchanged.
+Release 2.1 is commit bce835e, signed off on run 20 ([runs/20_release.rst](runs/20_release.rst)). From a clean checkout with `build/` linked to an empty folder, `make signoff` built release 2.0's layout from release 2.0's RTL, found its final DEF equal to run 18's, applied the spare-cell ECO and ran release 2.1's whole sign-off, which ended SIGNOFF PASS with 31 passed, the lock compared and the frozen check against release 2.0 passed (0 cells added, removed, resized or moved). Every own check passed but the reset order unit test, whose register model still took IRQ_ENABLE as three bits. Its mask was corrected in commit 09e2355, and `make unit` then passed all four unit tests in the same checkout at bce835e, the clock gating test that make had stopped before among them. The clean checkout was fast-forwarded from commit 0581b5b to be059ab while release 2.0 was being placed, and to bce835e before the hand-off, neither change reaching a flow stage. `make handoff` and `make handoff-readback` then built and read back release 2.1's hand-off set, whose manifest names bce835e for each file, with the figures of release 2.0 (LEF against GDS exact, the model within 11.4 ps of the flat netlist, 178 of 178 pins routed at chip level, the footprint as recorded). `make release` (`signoff run signoff/acq_engine.toml --release`) on that build ended SIGNOFF PASS with 31 passed, the lock compared and `signoff/pending` empty. Figures: setup +0.282 ns, hold +0.053 ns at the fast corner, 5.804 mW against release 2.0's 5.790, insertion 2.223 ns and skew 0.492 ns, and the cells, area and pins of release 2.0. The change is not metal-only above Metal3: one signal net, `access_wdata[3]`, lost its Metal4 jog when it was routed again for its two new loads, so the Metal4 and Via3 masks are cut again with Metal1 to Metal3, Via1 and Via2 ([doc/specification.rst](doc/specification.rst), ECO of release 2.1). The clock trunks and the TopMetal straps are unchanged.
 
 On the main branch, `make -f flow/flow.mk views` builds release 2.0's layout into `build/flow/` from the RTL that `eco/base_sources.py` gives back, and `make check-base` shows it equal to run 18's.
 
