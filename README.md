@@ -1,10 +1,10 @@
 # Larvikite-ACQ
 
-Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. It raises an interrupt when a capture completes, so that the receiver can switch its RF front end off for the search, and from release 2.1 software can test the interrupt path end to end without starting a pass (CTRL.IRQ_TEST, [doc/interface.rst](doc/interface.rst)). The block, `acq_engine`, is one flat level of 48,158 cells and macros (release 2.0, run 18) with eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
+Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. It captures up to one 10 ms primary period of 2-bit I/Q samples for the BDS B1C or GPS L1C pilot, wipes off the carrier, averages the samples into half-chip bins and searches them for the loaded PRN with 61 parallel correlator lanes and 20 Doppler bins, reporting the four strongest peaks over AHB-Lite and a valid/ready result port. It raises an interrupt when a capture completes, so that the receiver can switch its RF front end off for the search, and from release 2.1 software can test the interrupt path end to end without starting a pass (CTRL.IRQ_TEST, [doc/interface.rst](doc/interface.rst)). The block, `acq_engine`, is one flat level of 48,158 cells and macros (releases 2.0 and 2.1, runs 18 and 20) with eight SRAMs on IHP SG13G2, built for AEC-Q100 Grade 1 at 100 MHz.
 
-![acq_engine after routing (run 19, release 2.1)](runs/routed.png)
+![acq_engine after routing (release 2.1, run 19's build, whose final DEF run 20 repeated byte for byte)](runs/routed.png)
 
-The main branch holds release 2.1, the first metal-only stepping of release 2.0. Release 2.1 adds the interrupt path test on twelve of release 2.0's spare cells, with the same cells in the same places, the same fill, outline and pins, and only wiring changed ([doc/specification.rst](doc/specification.rst), ECO of release 2.1). `rtl/`, `tb/` and `design.json` describe release 2.1. `make signoff` builds release 2.0's layout from release 2.0's RTL (given back by `eco/rtl_2_0.patch`), checks it against run 18's final DEF, applies the ECO and signs release 2.1 off. Release 2.1 is commit bce835e. Run 20 built it from a clean checkout and signed it off ([runs/20_release.rst](runs/20_release.rst)), after run 19 had made the ECO in the working checkout ([runs/19_eco.rst](runs/19_eco.rst)). Release 2.0 is commit 29cebac, signed off on run 18 ([runs/18_release.rst](runs/18_release.rst)), and releases 2.0, 1.2 and 1.1 are rebuilt from their release commits (see Release below).
+The main branch holds release 2.1, the first metal-only stepping of release 2.0. Release 2.1 adds the interrupt path test on thirteen of release 2.0's spare cells, with the same cells in the same places, the same fill, outline and pins, and only wiring changed, on Metal1 to Metal3 but for one signal net that lost its Metal4 jog ([doc/specification.rst](doc/specification.rst), ECO of release 2.1). `rtl/`, `tb/` and `design.json` describe release 2.1. `make signoff` builds release 2.0's layout from release 2.0's RTL (given back by `eco/rtl_2_0.patch`), checks it against run 18's final DEF, applies the ECO and signs release 2.1 off. Release 2.1 is commit bce835e. Run 20 built it from a clean checkout and signed it off ([runs/20_release.rst](runs/20_release.rst)), after run 19 had made the ECO in the working checkout ([runs/19_eco.rst](runs/19_eco.rst)). Release 2.0 is commit 29cebac, signed off on run 18 ([runs/18_release.rst](runs/18_release.rst)), and releases 2.0, 1.2 and 1.1 are rebuilt from their release commits (see Release below).
 
 ## RTL freeze
 
