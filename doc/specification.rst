@@ -763,7 +763,7 @@ ECO of release 2.1
 
 Release 2.1 adds the interrupt path test (CTRL.IRQ_TEST, STATUS.IRQ_TEST and IRQ_ENABLE[3], see :doc:`interface`) to release 2.0's layout in the metal layers alone, on release 2.0's spare cells. ``rtl/`` holds release 2.1, and ``eco/base_sources.py`` gives back release 2.0's RTL in ``build/base/`` by ``eco/rtl_2_0.patch``, checking every file against ``eco/rtl_2_0.sha256``. The flow builds release 2.0's layout from it in ``build/flow/``, and ``make check-base`` holds that layout's final DEF to the digest of run 18's (``eco/release_2_0_final_def.sha256``). ``eco/spare_eco.py`` then makes the change on a copy of that database in ``build/eco/flow/``, where the flow's own rules write the timing reports, the GDS and the hand-off views.
 
-The logic is mapped by hand. In release 2.0's netlist we found the nets that the new logic needs, each by tracing its cone to the registers, and the table below uses them. The write strobes and read selects already exist as single nets, so the two new registers need five gates and the two read bits and the interrupt three more.
+The logic is mapped by hand. In release 2.0's netlist we found the nets that the new logic needs, each by tracing its cone to the registers, and the table below uses them. The write strobes and read selects already exist as single nets, so the two new registers need five gates, and the two read bits and the interrupt six more.
 
 .. list-table:: Nets of release 2.0 that the ECO reads
    :header-rows: 1
@@ -790,9 +790,9 @@ With ``q`` and ``q_n`` the outputs of the IRQ_TEST flop and ``e`` and ``e_n`` th
 - IRQ_TEST: ``D = o21ai(q_n, clear, set_n)``, which is ``set or (q and not clear)``, with ``clear = nor2(_30434_, _19730_)`` and ``set_n = nand2(inv(net14451), access_wdata[3])``. A set and a clear can never come in one write, since they need different addresses.
 - IRQ_ENABLE[3]: ``D = mux2(S = net14407, A0 = e, A1 = access_wdata[3])``.
 - The interrupt: the NAND3 before ``irq_level`` takes ``inv(o21ai(q_n, e_n, _30437_))`` in place of ``_30437_``, which adds the term ``IRQ_TEST and IRQ_ENABLE[3]`` to the OR of the flags.
-- Read bit 3: ``inv(a21oi(_19611_, e, access_rdata[3]))``. Read bit 11: ``mux2(S = net14333, A0 = access_rdata[11], A1 = q)``. Both bits read 0 at their addresses in release 2.0, so the new value can be ORed in or selected.
+- Read bit 3: ``inv(a21oi(buf_8(_19611_), e, access_rdata[3]))``. The buffer drives the 200 um to cluster c072, which left ``_19611_``'s weak driver at a slew of 1.14 ns against the limit of 1.0 ns without it. Read bit 11: ``mux2(S = net14333, A0 = access_rdata[11], A1 = q)``. Both bits read 0 at their addresses in release 2.0, so the new value can be ORed in or selected.
 
-``eco/spares_2_1.tsv`` lists the twelve spares with their pins, and ``eco/rewires_2_1.tsv`` the three pins of release 2.0's cells that move to the new outputs. Spare inputs that the logic does not use stay on their ties. We took the spares from the four clusters nearest the register file (c064, c065, c071 and c072) and left out every cell whose moved pins hang on a tie net that reaches Metal4 (``spare_c064_lo_0`` and ``spare_c071_lo_2``), because that net would be routed again. Each spare flop joins the clock leaf and the reset net of register-file flops that have a load free: the IRQ_TEST flop those of ``irq_level`` (``clknet_4_7__leaf_clk_core_free_1_output``, ``net16874``), which it feeds through two gates, and the IRQ_ENABLE[3] flop those of four THRESHOLD bits (``clknet_4_15__leaf_clk_core_free_1_output``, ``net16885``). Both leaves are branches of the free-running core clock, and both reset nets come from the core's synchronised reset.
+``eco/spares_2_1.tsv`` lists the thirteen spares with their pins, and ``eco/rewires_2_1.tsv`` the three pins of release 2.0's cells that move to the new outputs. Spare inputs that the logic does not use stay on their ties. We took the spares from the four clusters nearest the register file (c064, c065, c071 and c072) and left out every cell whose moved pins hang on a tie net that reaches Metal4 (``spare_c064_lo_0`` and ``spare_c071_lo_2``), because that net would be routed again. Each spare flop joins the clock leaf and the reset net of register-file flops that have a load free: the IRQ_TEST flop those of ``irq_level`` (``clknet_4_7__leaf_clk_core_free_1_output``, ``net16874``), which it feeds through two gates, and the IRQ_ENABLE[3] flop those of four THRESHOLD bits (``clknet_4_15__leaf_clk_core_free_1_output``, ``net16885``). Both leaves are branches of the free-running core clock, and both reset nets come from the core's synchronised reset.
 
 The two flops stay out of the scan chains, and their SCE and SCD stay tied low. This differs from Using a spare in a metal-only fix above, which puts SCE on the scan enable with SCD on the flop's own Q. The scan enable nets near the register file carry their 8 loads, and a flop outside the chains gains nothing from holding in shift, since scan keeps no state across it. In shift the two flops load their functional D, which no chain observes. Scan therefore tests neither flop nor the five gates in front of their D pins, and only the gates behind them are reached from the chains, through ``irq_level`` and the response register. Counted by pins, those seven cells carry 26 pins and 52 stuck-at faults that no scan pattern can reach, in a block of about 48,000 cells. No ATPG has been run on the block, so no coverage figure is given for it.
 
