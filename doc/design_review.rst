@@ -199,7 +199,7 @@ Release 2.0 respins the block with release 1.2's function in the base layers. Be
      - Wording corrected.
      - none needed
 
-Release 2.1 adds the interrupt path test (:doc:`interface`, IRQ_TEST) as a metal-only ECO on release 2.0's spare cells. Before its first full run, the RTL change, the mapping tables (``eco/spares_2_1.tsv``, ``eco/rewires_2_1.tsv``) and the sign-off configuration were read against the interface and the specification by a reviewer who had no part in the ECO. The reviewer traced every net of release 2.0 that the tables name through its cone in release 2.0's final database, derived each spare gate's function from the kit's Liberty, compared the patched next-state and read functions with the RTL of release 2.1 for every input, and found no functional fault. These rows are what the review found.
+Release 2.1 adds the interrupt path test (:doc:`interface`, IRQ_TEST) as a metal-only ECO on release 2.0's spare cells. Before its first full run, the RTL change, the mapping tables (``eco/spares_2_1.tsv``, ``eco/rewires_2_1.tsv``) and the sign-off configuration were read against the interface and the specification by a reviewer who had no part in the ECO. The reviewer traced every net of release 2.0 that the tables name through its cone in release 2.0's final database, derived each spare gate's function from the kit's Liberty, compared the patched next-state and read functions with the RTL of release 2.1 for every input, and found no functional fault. The buffer ``spare_c064_buf8_0`` on the IRQ_ENABLE read select came after the review, for a slew miss, and was not part of it; sign-off's equivalence and bench runs on the final netlist cover it. These rows are what the review found.
 
 .. list-table::
    :header-rows: 1
