@@ -166,7 +166,6 @@ module acq_search #(
       step          <= '0;
       bin           <= '0;
       segment       <= '0;
-      block_index   <= '0;
       block_counter <= '0;
       measuring     <= 1'b0;
       block_cycles  <= '0;
@@ -187,7 +186,6 @@ module acq_search #(
       end
 
       if (state == INIT) begin
-        block_index <= '0;
         bin         <= '0;
         segment     <= '0;
       end else if (issue_bin) begin
@@ -195,9 +193,6 @@ module acq_search #(
           bin <= '0;
           if (last_segment) begin
             segment <= '0;
-            if (!last_block) begin
-              block_index <= block_index + 9'd1;
-            end
           end else begin
             segment <= segment + 5'd1;
           end
@@ -228,6 +223,19 @@ module acq_search #(
       end else begin
         block_counter <= block_counter + 16'd1;
       end
+    end
+  end
+
+  // Block index, on the free-running clock. It returns to 0 in the cycle after done or abort,
+  // when the pass sequencer has already left SEARCH_RUN, so it reads 0 from before the next
+  // pass is accepted until block 1 begins, and it never steps back within a pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_index <= '0;
+    end else if (done || abort) begin
+      block_index <= '0;
+    end else if (busy && issue_block_end && !last_block) begin
+      block_index <= block_index + 9'd1;
     end
   end
 
