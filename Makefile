@@ -9,7 +9,6 @@ SIGNOFF_CONFIG := signoff/acq_engine.toml
 all: place
 
 include flow/flow.mk
-include eco/eco.mk
 
 # reference model and its cases
 model:
@@ -49,44 +48,44 @@ function:
 
 # constraints on the placed database, every mode and corner
 early: $(FLOW_BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
-# size, structure and crossings of release 2.0's placed netlist with its scan chains
+# size, structure and crossings of the placed netlist with its scan chains
 logic: $(FLOW_BUILD)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D stage=scan_stitch --only size,structure,crossings --out build/signoff/logic
+	signoff run $(SIGNOFF_CONFIG) -D stage=scan_stitch --only size,structure,crossings --out build/signoff/logic
 
 # what CI runs on every landing; the flow and the function checks run side by side
 ci: model cases-check xcheck function ci-place
 	$(MAKE) early logic
 
 # small picture of the placed design for the README and the runs record (ImageMagick)
-runs-image: $(FLOW_BUILD)/placed.png
-	$(ECO_FLOW_MAKE) $(ECO_FLOW)/routed.png
+runs-image: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 	convert $(FLOW_BUILD)/placed.png -resize 800x runs/placed.png
-	convert $(ECO_FLOW)/routed.png -resize 1000x runs/routed.png
+	convert $(FLOW_BUILD)/routed.png -resize 1000x runs/routed.png
 
 # The project's own checks on the final layout, each with its bad input. The layout checks
 # are a target of their own, so that a failed model or unit test under make -k leaves them
 # running (on a machine without pytest, the model test once stopped every layout check).
 own-checks: model cases-check unit xcheck landing landing-case own-layout-checks
 
-own-layout-checks: eco-own-checks
+own-layout-checks:
+	$(MAKE) -f flow/flow.mk -k check-floorplan check-floorplan-case check-floorplan-final \
+	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case trunk-report trunk-report-case \
+	  check-footprint check-footprint-case xcheck-netlist xcheck-netlist-case check-spares check-spares-case check-spares-final check-spares-final-case check-ties check-ties-case \
+	  power-sources route-summary buffer-census strict-antenna strict-antenna-case
 
-# From a clean checkout to release 2.0's layout, checked against run 18's, then release 2.1's
-# ECO on it with its GDS and hand-off views, then release 2.1's whole sign-off with the own
+# From a clean checkout to GDS and the hand-off views, then the whole sign-off with the own
 # checks beside it, and the power by class and unit from sign-off's table. Everything always
 # runs, and the target fails when any part does.
 SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) -f flow/flow.mk views
-	$(MAKE) check-base
-	$(MAKE) eco-views
 	@mkdir -p build
 	@{ $(MAKE) -k own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1; \
 	  echo $$? > build/signoff.status; } & \
 	wait
-	@{ $(MAKE) -k power-classes power-classes-case FLOW_BUILD=$(ECO_FLOW) > build/power_classes.log 2>&1; echo $$? > build/power_classes.status; }
+	@{ $(MAKE) -k power-classes power-classes-case > build/power_classes.log 2>&1; echo $$? > build/power_classes.status; }
 	@tail -n 3 build/signoff_full.log
 	@for part in own_checks signoff power_classes; do echo "$$part exit $$(cat build/$$part.status)"; done
 	@for part in own_checks signoff power_classes; do [ "$$(cat build/$$part.status)" = 0 ] || exit 1; done

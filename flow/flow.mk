@@ -1,18 +1,8 @@
 # acq_engine physical flow: synthesis to placement
 
 FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
 PYTHON ?= python3
-
-# Release 2.0's RTL by default, since FLOW_BUILD holds release 2.0's layout, the base of
-# release 2.1's metal-only ECO (eco/eco.mk). Release 2.1's synthesis names design.json.
-BASE_SOURCES ?= build/base
-DESIGN_JSON ?= $(BASE_SOURCES)/design.json
-ifeq ($(DESIGN_JSON),$(BASE_SOURCES)/design.json)
-BASE_STATUS := $(shell $(PYTHON) eco/base_sources.py --out $(BASE_SOURCES) > /dev/null && echo ok)
-ifneq ($(BASE_STATUS),ok)
-$(error eco/base_sources.py could not give release 2.0's RTL)
-endif
-endif
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
@@ -327,7 +317,7 @@ check-floorplan-case: $(FLOW_BUILD)/place.odb
 # CI: synthesis to placement from an empty folder, then the constraint and floorplan checks
 ci-place: flow-clean
 	$(MAKE) -f flow/flow.mk place check-constraints check-constraints-cases check-floorplan check-floorplan-case \
-	  check-footprint-placed check-footprint-placed-case check-spares check-spares-case check-spare-table check-spare-table-case
+	  check-footprint-placed check-footprint-placed-case check-spares check-spares-case
 
 flow-clean:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(FLOW_BUILD)/cases

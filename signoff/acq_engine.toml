@@ -1,33 +1,17 @@
-# acq_engine release 2.1 sign-off: the interrupt path test as a metal-only ECO on release
-# 2.0's spare cells; the limits come from the specification
+# acq_engine sign-off: the flow's layout of the RTL; the limits come from the specification
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 design = "design.json"
 patience = 4
 
-# the ECO's database; -D flow=build/flow -D stage=scan_stitch judges release 2.0's placed one with its chains
+# the final database; -D stage=scan_stitch judges the placed one with its chains
 [vars]
-flow = "build/eco/flow"
+flow = "build/flow"
 stage = "final"
 
 [files]
 synth = "$flow/synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/final.gds"
-
-# Metal-only: release 2.0's cells, places, fill, pins and outline, its connections and clock
-# tree but for the used spares and the three rewired pins, and its wires and vias from
-# Metal4 up, so the clock trunks and the grid's straps above Metal3 stay as they were
-[frozen]
-start = "build/flow/final.odb"
-keep = ["ports", "outline", "pins", "pin_order", "base_layers", "netlist", "clock_tree"]
-layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = [
-  "spare_c071_sdfrbp_0", "spare_c071_nor2_1", "spare_c071_inv_1", "spare_c071_nand2_0", "spare_c071_o21ai_0",
-  "spare_c072_sdfrbp_0", "spare_c072_mux2_0", "spare_c072_a21oi_0", "spare_c072_inv_0",
-  "spare_c064_o21ai_0", "spare_c064_inv_0", "spare_c064_buf8_0", "spare_c065_mux2_0",
-  "place14097", "place14128", "_44994_", "access_wdata[3]",
-]
-reason = "the spares of eco/spares_2_1.tsv leave their ties for IRQ_TEST and IRQ_ENABLE[3], the two spare flops join a clock leaf and a reset net of the register file, and the read buffers of bits 3 and 11 and the irq_level gate move to the new logic's outputs (eco/rewires_2_1.tsv); access_wdata[3] gains two loads and is routed again on Metal2 and Metal3, which removes its Metal4 jog (doc/specification.rst, ECO of release 2.1)"
 
 [[mode]]
 name = "func"
@@ -85,7 +69,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement; functional mode holds scan_en low"
 
-# Release 2.0's own targets, beside the locked limits, which the metal-only ECO keeps
+# Release 2.0's own targets, beside the locked limits
 # The respin pays for its spare cells with the tie cells that placement now shares, so the
 # cell area, spares included, stays within release 1.2's 844,750 um2 (runs/signoff.csv, run 14).
 [[goal]]
