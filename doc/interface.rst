@@ -104,7 +104,7 @@ AHB-Lite slave
 The slave decodes 12 address bits (4 KB). Only word transfers are served.
 
 - A transfer is started by ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high. IDLE and BUSY transfers get a zero-wait OKAY response.
-- A word transfer (``ahb_hsize`` = 2) is passed to the core domain over the request/acknowledge bridge. The data phase has wait states (``ahb_hreadyout`` low) until the core has carried it out, typically 6 to 8 ``clk_ahb`` cycles. Address bits 1 and 0 are ignored.
+- A word transfer (``ahb_hsize`` = 2) is passed to the core domain over the request/acknowledge bridge. The data phase has wait states (``ahb_hreadyout`` low) until the core has carried it out, at most 8 ``clk_ahb`` cycles for a register and at most 11 for the code memory, not counting the first cycle of an ERROR response. Address bits 1 and 0 are ignored.
 - A transfer of any other size gets an ERROR response and has no effect.
 - A transfer gets an ERROR response and has no effect while the core domain is in reset, as seen through the core-in-reset level (see Resets).
 - An ERROR response takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
@@ -138,7 +138,7 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
    * - 0x00C
      - STATUS
      - RO, W1C
-     - [0] BUSY, [1] CAPTURING, [2] SEARCHING, [3] SENDING, [4] DONE (W1C), [5] ERROR (W1C), [6] CAPTURE_VALID, [7] CAPTURED (W1C), [10:8] ERROR_CAUSE, [11] IRQ_TEST (W1C, release 2.1), [24:16] BLOCK (index of the block being searched)
+     - [0] BUSY (CAPTURING, SEARCHING or SENDING), [1] CAPTURING, [2] SEARCHING, [3] SENDING, [4] DONE (W1C), [5] ERROR (W1C), [6] CAPTURE_VALID, [7] CAPTURED (W1C), [10:8] ERROR_CAUSE, [11] IRQ_TEST (W1C, release 2.1), [24:16] BLOCK (index of the block being searched, free outside SEARCHING)
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -188,7 +188,7 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
      - RW
      - word (offset - 0x800) / 4 of the code memory; chip 32i + j is bit j of word i. No reset, and undefined after ``rst_core_n`` (see Resets).
 
-Unused bits read 0 and must be written 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR, CAPTURED and IRQ_TEST where its bits 4, 5, 7 and 11 are 1 and changes nothing else. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register.
+Unused bits read 0 and must be written 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR, CAPTURED and IRQ_TEST where its bits 4, 5, 7 and 11 are 1 and changes nothing else. DONE and ERROR stay set until such a write or ``rst_core_n``. START and SEARCH do not clear them, so software clears DONE before each command. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register, SEGMENTS x 1023 + LANES cycles after its first preload cycle.
 
 STATUS.ERROR_CAUSE holds the cause of the latest error:
 
@@ -214,9 +214,13 @@ STATUS.ERROR_CAUSE holds the cause of the latest error:
      - ABORT during capture or search
      - the pass ends; no result word is sent, and a capture in progress leaves CAPTURE_VALID at 0
 
-ERROR sets with each of these, and DONE sets only when a pass completes, after its last marked word has been taken. A completed capture sets CAPTURE_VALID, which stays set until the next START or ``rst_core_n``. The number of captured segments is kept with it. SEARCH over a capture of more segments than SEGMENTS uses its first SEGMENTS segments.
+A command to which more than one cause applies gets the first of 2, 1 and 3.
 
-CAPTURED tells software that the samples are in the buffer, so that the RF front end can be switched off while the search runs. It sets in the ``clk_core`` cycle in which a capture completes, the same event that sets CAPTURE_VALID, and the pass goes on with its search. A START therefore sets it once, at the end of its capture. A capture that ends by ABORT, the completion cycle included, or by ``rst_sample_n`` does not set it, and SEARCH never does. Unlike CAPTURE_VALID, it is not cleared by START. It stays set until software writes 1 to STATUS bit 7 or ``rst_core_n`` is asserted, so software clears it before each START, because a CAPTURED left from an earlier pass would look like the end of the new capture. CAPTURED and IRQ_ENABLE[2] came with release 1.2. In release 1.1 both bits read 0 and ignore writes, so a driver written for 1.1 that writes ones to the unused bits of IRQ_ENABLE gets the new interrupt on 1.2.
+ERROR sets with each of these, and DONE sets only when a pass completes, after its last marked word has been taken. A completed capture sets CAPTURE_VALID, which stays set until a START begins a pass, or until ``rst_core_n``. The number of captured segments is kept with it. SEARCH over a capture of more segments than SEGMENTS uses its first SEGMENTS segments.
+
+A START arms the front end, which then captures from the first ``rf_mark`` that it samples high at or after the third ``clk_sample`` edge after the end of the START write's data phase, also when the START follows an ABORT at once. After a release of ``rst_sample_n``, the front end is armed at the latest at the ninth ``clk_sample`` edge after the release, if that comes later.
+
+CAPTURED tells software that the samples are in the buffer, so that the RF front end can be switched off while the search runs. It sets in the ``clk_core`` cycle in which a capture completes, the same event that sets CAPTURE_VALID, at most 28 ``clk_core`` cycles after the ``clk_sample`` edge at which the front end takes the capture's last sample, and the pass goes on with its search. A START therefore sets it once, at the end of its capture. A capture that ends by ABORT, the completion cycle included, or by ``rst_sample_n`` does not set it, and SEARCH never does. Unlike CAPTURE_VALID, it is not cleared by START. It stays set until software writes 1 to STATUS bit 7 or ``rst_core_n`` is asserted, so software clears it before each START, because a CAPTURED left from an earlier pass would look like the end of the new capture. CAPTURED and IRQ_ENABLE[2] came with release 1.2. In release 1.1 both bits read 0 and ignore writes, so a driver written for 1.1 that writes ones to the unused bits of IRQ_ENABLE gets the new interrupt on 1.2.
 
 IRQ_TEST lets software test the interrupt path end to end (the register file, the synchroniser into ``clk_ahb``, the output flop and the ``irq`` pin) at start-up and periodically, without starting a pass. A CTRL write with bit 3 set sets STATUS.IRQ_TEST in the ``clk_core`` cycle in which the core serves the write. The bit is independent of START, SEARCH and ABORT in the same write: it sets whether or not they are given, accepted or refused, it is accepted while BUSY, and it raises no error. It stays set until software writes 1 to STATUS bit 11 or ``rst_core_n`` is asserted. START, SEARCH and ABORT do not clear it. IRQ_TEST has no effect on a capture, a search, the result port or any other register: a pass run with it set gives the same result words and registers as without. A test of the path is: write IRQ_ENABLE with bit 3 set, write CTRL with bit 3 set, wait for ``irq`` to rise, write 1 to STATUS bit 11, wait for ``irq`` to fall, and restore IRQ_ENABLE.
 
@@ -241,12 +245,12 @@ Result words
    * - 19:0
      - magnitude M
 
-The result port sends one word for each marked peak, in rank order, with a valid/ready handshake on ``clk_core``. A word is taken in a cycle in which both ``res_valid`` and ``res_ready`` are high. Once ``res_valid`` is high it stays high, with ``res_data`` unchanged, until the word is taken. ``res_ready`` may be high before ``res_valid``. While a word waits, STATUS.SENDING and BUSY stay set, so a stalled allocator holds the next pass off. ABORT has no effect once sending has begun.
+The result port sends one word for each marked peak, in rank order, with a valid/ready handshake on ``clk_core``. The first word is offered at most 10 x LANES + 60 ``clk_core`` cycles after the last block ends (670 at 61 lanes). A word is taken in a cycle in which both ``res_valid`` and ``res_ready`` are high. Once ``res_valid`` is high it stays high, with ``res_data`` unchanged, until the word is taken. ``res_ready`` may be high before ``res_valid``. While a word waits, STATUS.SENDING and BUSY stay set, so a stalled allocator holds the next pass off. ABORT has no effect once sending has begun.
 
 Interrupt
 ---------
 
-``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2]) or (IRQ_TEST and IRQ_ENABLE[3])``, seen through a synchroniser into ``clk_ahb``. It rises about three ``clk_ahb`` cycles after the flag sets, or after the write that sets the enable while the flag is already set. It falls about three ``clk_ahb`` cycles after the write that clears the bit or the enable. It is low while ``rst_ahb_n`` is asserted, and falls about three ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
+``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2]) or (IRQ_TEST and IRQ_ENABLE[3])``, seen through a synchroniser into ``clk_ahb``. It rises at most 4 ``clk_ahb`` cycles after the flag sets. After a write that sets the enable while the flag is set, or that clears the bit or the enable, it follows at most 1 ``clk_ahb`` cycle after the end of the write's data phase. It is low while ``rst_ahb_n`` is asserted, and falls at most 3 ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
 
 A flag that is cleared within a cycle or two of its set (a STATUS write of 1 that reaches the core just after the capture completes, for example) gives an ``irq`` pulse of one ``clk_ahb`` cycle or none, depending on the phase of the clocks. For CAPTURED, CAPTURE_VALID still shows that the capture completed.
 
@@ -278,7 +282,7 @@ Requests that meet
    * - ``rf_mark`` while the front end is not armed, or during a capture
      - ignored
    * - ABORT written together with START or SEARCH
-     - while BUSY, the abort wins and no cause 2 is raised; while idle, the pass starts and ABORT is ignored
+     - while capturing or searching, the abort wins and no cause 2 is raised. While sending, ABORT has no effect and the command gets cause 2. While idle, the pass starts and ABORT is ignored.
    * - ABORT in the cycle in which the search completes
      - the pass completes and sends its words
    * - ABORT in the cycle in which the capture completes

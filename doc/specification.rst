@@ -199,7 +199,7 @@ Each unit keeps its own list of up to four peaks, ordered by ``M`` from the stro
 Cells reach a unit's list in the order of the last segment's unload (blocks in order, lanes from ``LANES - 1`` down to 0, Doppler bins rising), and each valid cell is offered to the list as follows.
 
 1. A cell near one or more kept peaks joins only if its ``M`` is larger than that of every one of them. It then removes all of them and is entered once. Otherwise it is dropped.
-2. A cell near no kept peak joins if the list has fewer than four peaks, or if its ``M`` is larger than that of the weakest peak, which then leaves.
+2. A cell near no kept peak joins if the list has fewer than four peaks, or if its ``M`` is larger than that of the weakest peak, the last in the list, which then leaves.
 3. A cell that joins takes its place by ``M``, behind every peak of equal or larger ``M``. A tie therefore never displaces an older peak.
 
 For example, take ``EXCL_PHASE`` 2 and ``EXCL_DOPPLER`` 1, and a phase 63 with ``M`` 100 in bin 4, 60 in bin 5 and 90 in bin 6. Bin 4 is kept, bin 5 is dropped because it is near bin 4, and bin 6 is kept because it lies two bins from bin 4. If phase 62 then has ``M`` 900 in bin 5, that cell is near both kept peaks and beats both, so it replaces them with a single peak at phase 62, bin 5. With ``M`` 95 it would be dropped, because it does not beat bin 4.
