@@ -64,9 +64,9 @@ Each run is selected by ``+test=NAME``. The times are those of the sign-off benc
      - 0.6 ms
      - 0.8 s
    * - ahb_protocol
-     - ID, LANES, the reset value of every register, and two read-backs of every RW register after each of four patterns. Also writes to RO registers, unmapped addresses, ignored address bits 1 and 0, ERROR for every size other than word, IDLE and BUSY transfers, a write to the other slave, and back-to-back transfers with an ERROR among them. Code memory read-back while idle (words 0 to 319, 320 and 511), and ERROR with no effect while busy. Error causes 1 (SEGMENTS 0 and 21, BLOCKS 0, FIRST_PHASE 20,460), 2 (START or SEARCH during a capture and while a word waits), 3 (no capture, and a capture with fewer segments) and 5. ABORT before the mark and in mid-capture, the second followed at once by a START that waits behind the other slave's wait states, and that pass must match seg1. A START aborted at once after a completed capture leaves a SEARCH with cause 3. SEARCH with ABORT starts a search while idle. Written again at 30, 70 and 90% of a search, and 50 ns after 90%, it ends the search with cause 5, and a full SEARCH must match after each. The last three fall in the last unload, and the two 50 ns apart cannot both meet a lane boundary, so at least one leaves a lane's ten combiner updates half done. ABORT is ignored while idle and while sending. DONE and ERROR clear separately on a write of 1, and ``irq`` follows DONE, ERROR and both IRQ_ENABLE bits.
-     - 1.0 ms
-     - 1.2 s
+     - ID, LANES, the reset value of every register, and two read-backs of every RW register after each of four patterns. Also writes to RO registers, unmapped addresses, ignored address bits 1 and 0, ERROR for every size other than word, IDLE and BUSY transfers, a write to the other slave, and back-to-back transfers with an ERROR among them. Code memory read-back while idle (words 0 to 319, 320 and 511), and ERROR with no effect while busy. Error causes 1 (SEGMENTS 0 and 21, BLOCKS 0, FIRST_PHASE 20,460), 2 (START or SEARCH during a capture and while a word waits), 3 (no capture, and a capture with fewer segments) and 5. ABORT before the mark and in mid-capture, the second followed at once by a START that waits behind the other slave's wait states, and that pass must match seg1. A START aborted at once after a completed capture leaves a SEARCH with cause 3. SEARCH with ABORT starts a search while idle. Written again at 30, 70 and 90% of a search, and 50 ns after 90%, it ends the search with cause 5, and a full SEARCH must match after each. The last three fall in the last unload, and the two 50 ns apart cannot both meet a lane boundary, so at least one leaves a lane's ten combiner updates half done. ABORT is ignored while idle and while sending. DONE and ERROR clear separately on a write of 1, and ``irq`` follows DONE, ERROR and both IRQ_ENABLE bits. Eight seg1 START passes, each after a search that ended in block 1, read STATUS once each at clk_core offsets -1 to 6 from the cycle in which SEARCHING sets, and every read that shows SEARCHING must show BLOCK 0 (see STATUS.BLOCK at the start of a search).
+     - 5.3 ms
+     - 2.2 s
 
 Release 1.2 added five runs. They came with the ECO's patch to the bench and ran on a patched copy until release 2.0 took the patches into ``tb/`` and ``rtl/``, and they now run on the main tree. Their expected STATUS flags, IRQ_ENABLE and ``irq`` at every checkpoint come from the model's ``StatusFlags`` through ``model/gen_flag_cases.py``, which writes ``tests/cases/captured/``. Where a race allows two outcomes, the generator writes a checkpoint for each, and a later checkpoint that would depend on the outcome is an error. The patch also changes the IRQ_ENABLE read-back of ``ahb_protocol`` to three bits. With the first three runs, the bench check passed 11 of its 15 items on release 1.1's RTL (the three runs and ``ahb_protocol`` failed) and all 15 on the patched RTL. With all five, it passes 11 of 17 on release 1.1's RTL, the five runs and ``ahb_protocol`` failing, and 17 of 17 on the patched RTL.
 
@@ -219,6 +219,17 @@ Each new check was seen to fail on a fault planted in ``rtl/acq_regs.sv`` of a s
      - ``captured_irq``: monitor, ``irq`` low with an enabled flag read set (IRQ_ENABLE 0x1, DONE, CAPTURED and IRQ_TEST), in the sweep of IRQ_ENABLE
    * - CTRL bit 3 ignored while BUSY
      - ``captured_irq``: monitor, ``irq`` low with an enabled flag read set, after ABORT with bit 3 during a SEARCH
+
+STATUS.BLOCK at the start of a search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+:doc:`interface` makes STATUS.BLOCK the index of the block being searched, and a block runs from its first preload cycle. BLOCK must therefore read 0 from the cycle in which SEARCHING sets until block 1 begins, also right after a pass that ended in a later block, and it must never go back within a pass. Before commit cc8e155 the block index was cleared only in the search sequencer's INIT, so a read in the first four cycles after SEARCHING set showed the last block of the pass before.
+
+Sign-off takes no thirteenth run, so the check sits in ``ahb_protocol``, after the SEARCH passes with ABORT and before the START that is aborted at once. It runs eight seg1 START passes. Before each, a SEARCH of two blocks over the stored capture ends in block 1. It completes with its words taken before the reads at even offsets and is aborted once STATUS shows block 1 before those at odd offsets, and its reads must step BLOCK from 0 to 1 without going back. Each START pass then reads STATUS once, one clk_core cycle later than the pass before, at offsets -1 to 6 from the cycle in which SEARCHING sets. A read starts on a clk_ahb edge, two clk_core cycles apart, so the passes alternate the capture's clk_ahb phase between 15 ns and 5 ns, which moves the completion by one clk_core cycle against the bus. The first read has the phase and count of ``captured_same_cycle``'s trial 1, whose write lands in the completion cycle. The read at -1 must show CAPTURING, and each later one SEARCHING with BLOCK 0, as must every read through the rest of the one-block search. The run prints each read with its offset. A probe bound into the design in a scratch build saw each read served in its intended cycle and the sequencer's INIT at offset 3, so the reads cover the start of the search and three cycles after INIT.
+
+On the RTL before commit cc8e155 the run fails with ``read at clk_core offset 0 from SEARCHING set, after a SEARCH of 2 blocks: STATUS 0x000105c5, BLOCK 1 while block 0 runs``. With that failure turned into a note in a scratch copy of the bench, the reads at offsets 0 to 3 showed BLOCK 1, after completed and aborted searches alike, and those at 4 to 6 showed 0.
+
+The check adds 4.3 ms of simulated time to ``ahb_protocol``, and its watchdog goes from 1,500 us to 8,000 us. In sign-off's bench check on a loaded machine, ``ahb_protocol`` took 2.2 s against 0.4 s before, and the twelve runs 19.8 s against 17.6 s.
 
 Running the bench
 -----------------
@@ -569,5 +580,6 @@ What is not checked
 - The landings of the IRQ_TEST writes at the end of a capture and near DONE were confirmed once by a probe that is not in the tree. A change of the bridge, the front end or the result port can move them without a failure, since both flags end set whatever the order.
 - IRQ_TEST is tried with ``rst_core_n`` while idle only, and a CTRL write of bit 3 cut by ``rst_ahb_n`` is not tried.
 - The ``rst_sample_n`` sweep is placed from the fifth clk_sample edge after the last sample, which a simulation found once. The run fails if a change moves the completion out of the sweep, because it then sees one outcome only.
+- STATUS.BLOCK in the first cycles of a search started by SEARCH. A STATUS read reaches the core one bridge round trip after the SEARCH write at the earliest, about 16 clk_core cycles as between back-to-back reads, and the sequencer has left INIT by then. Only START passes place reads in those cycles.
 - clk_sample is stopped a few hundred nanoseconds after CAPTURED sets, when the polling sees it, and not in the cycle in which it sets. START while the clock is held is not tried, and :doc:`interface` does not say what it does.
 

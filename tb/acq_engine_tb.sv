@@ -371,6 +371,11 @@ module acq_engine_tb;
   localparam int IRQ_TEST_WRITE_WAIT = 4;
   localparam int DONE_RELEASE = 11;
 
+  // STATUS reads of ahb_protocol at clk_core offsets -1 to 6 from the cycle
+  // in which SEARCHING sets. A probe in a scratch build put the search
+  // sequencer's INIT at offset 3.
+  localparam int SEARCH_START_READS = 8;
+
   // Every task and function lives in this class. Class methods are compiled
   // once each, where module tasks would be copied into every caller.
   class bench;
@@ -1635,6 +1640,9 @@ module acq_engine_tb;
         finish_pass(0, 0, {"SEARCH after an ", when});
       end
 
+      // STATUS.BLOCK at the start of a search
+      search_start_reads();
+
       // START clears CAPTURE_VALID even when the capture is aborted at once
       reg_write(ADDR_CTRL, CTRL_START);
       reg_write(ADDR_CTRL, CTRL_ABORT);
@@ -1653,6 +1661,103 @@ module acq_engine_tb;
       if (status[BUSY] || status[CAPTURING])
         fail($sformatf("START with %s: STATUS 0x%08h, the pass must not start", what, status));
       expect_error_cause(CAUSE_RANGE, {"START with ", what});
+    endtask
+
+    // A SEARCH of two blocks over the stored capture, completed with its
+    // words taken or aborted once STATUS shows block 1
+    static task automatic two_block_search(input bit aborted, input string what);
+      logic [31:0] search_setting;
+      int block;
+
+      search_setting = setting(0, ADDR_SEARCH, 32'h0140_0000);
+      reg_write(ADDR_SEARCH, (search_setting & ~32'h01FF_0000) | (32'd2 << 16));
+      sink.clear();
+      reg_write(ADDR_CTRL, CTRL_SEARCH);
+      block = 0;
+      forever begin
+        status_read();
+        if (!status[SEARCHING]) break;
+        if (block_of(status) < block || block_of(status) > 1)
+          fail($sformatf("%s: STATUS.BLOCK went from %0d to %0d", what, block, block_of(status)));
+        block = block_of(status);
+        if (aborted && block == 1) begin
+          reg_write(ADDR_CTRL, CTRL_ABORT);
+          break;
+        end
+      end
+      if (block != 1) fail($sformatf("%s: STATUS 0x%08h, BLOCK never read 1 in the search", what, status));
+
+      wait_status(32'h1, 32'h0, slot_pass_us(0, 0), 0.0, {what, ": pass did not end"});
+      if (aborted) begin
+        if (!status[CAPTURE_VALID] || status[DONE])
+          fail($sformatf("%s: STATUS 0x%08h, expected CAPTURE_VALID kept and DONE clear", what, status));
+        expect_error_cause(CAUSE_ABORT, what);
+      end else if (!status[DONE] || status[ERROR] || !status[CAPTURE_VALID]) begin
+        fail($sformatf("%s: STATUS 0x%08h at the end of the pass", what, status));
+      end
+      reg_write(ADDR_SEARCH, search_setting);
+      reg_write(ADDR_STATUS, 32'h90);
+    endtask
+
+    // Each START trial reads STATUS once, one clk_core cycle later than the
+    // trial before, after a pass that ended in block 1. Reads go out on
+    // clk_ahb edges, two clk_core cycles apart, so the trials alternate the
+    // capture's clk_ahb phase between 15 ns and 5 ns to move its completion
+    // by one clk_core cycle against the bus. The first read uses the timing
+    // of captured_same_cycle's trial 1, which lands in the completion cycle.
+    static task automatic search_start_reads();
+      longint first_sample_cycle;
+      longint read_cycle;
+      int offset;
+      bit aborted;
+      string prior;
+
+      for (int trial = 0; trial < SEARCH_START_READS; trial++) begin
+        offset = trial - 1;
+        aborted = (trial % 2 == 0);
+        prior = aborted ? "a SEARCH of 2 blocks aborted in block 1" : "a SEARCH of 2 blocks";
+        two_block_search(aborted, $sformatf("%s before the read at offset %0d", prior, offset));
+
+        // one read, placed by clk_ahb count from the first sample
+        sink.clear();
+        phase_locked_capture(0, (trial % 2 == 0) ? landing_phase[1] : landing_phase[0]);
+        first_sample_cycle = core_cycle;
+        repeat (landing_cycles[1] + trial / 2) @(posedge clk_ahb);
+        #1;
+        read_cycle = core_cycle;
+        op_clear();
+        op_read(ADDR_STATUS);
+        ahb_run(1);
+        if (op_error[0]) fail($sformatf("STATUS read at offset %0d got ERROR", offset));
+        status = op_rdata[0];
+        note($sformatf("read at offset %0d (%0d clk_core cycles after the first sample) after %s: STATUS 0x%08h",
+                       offset, read_cycle - first_sample_cycle, prior, status));
+
+        // placement
+        if (offset < 0 && (status[SEARCHING] || !status[CAPTURING]))
+          fail($sformatf("read at offset %0d: STATUS 0x%08h, expected CAPTURING, so the reads no longer start at the completion",
+                         offset, status));
+        if (offset >= 0 && !status[SEARCHING])
+          fail($sformatf("read at offset %0d: STATUS 0x%08h, expected SEARCHING, so the reads no longer start at the completion",
+                         offset, status));
+
+        // BLOCK 0 until block 1 begins
+        if (status[SEARCHING] && block_of(status) != 0)
+          fail($sformatf("read at clk_core offset %0d from SEARCHING set, after %s: STATUS 0x%08h, BLOCK %0d while block 0 runs",
+                         offset, prior, status, block_of(status)));
+
+        // the rest of the search, one block
+        forever begin
+          status_read();
+          if (!status[SEARCHING]) break;
+          if (block_of(status) != 0)
+            fail($sformatf("search of 1 block after the read at offset %0d: STATUS 0x%08h, BLOCK %0d",
+                           offset, status, block_of(status)));
+        end
+        finish_pass(0, 1, $sformatf("seg1 with the read at offset %0d", offset));
+      end
+      note($sformatf("STATUS.BLOCK read 0 at clk_core offsets 0 to %0d from SEARCHING set, and CAPTURING at offset -1",
+                     SEARCH_START_READS - 2));
     endtask
 
     // flag checkpoints
@@ -2278,7 +2383,7 @@ module acq_engine_tb;
       "reset_core":           watchdog_us = 5000.0;
       "reset_sample":         watchdog_us = 2500.0;
       "reset_ahb":            watchdog_us = 1500.0;
-      "ahb_protocol":         watchdog_us = 1500.0;
+      "ahb_protocol":         watchdog_us = 8000.0;
       "captured_irq":         watchdog_us = 2700.0;
       "captured_abort_reset": watchdog_us = 3100.0;
       "captured_same_cycle":  watchdog_us = 4800.0;
