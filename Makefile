@@ -77,12 +77,14 @@ own-layout-checks:
 # From a clean checkout to GDS and the hand-off views, then the whole sign-off with the own
 # checks beside it, and the power by class and unit from sign-off's table. Everything always
 # runs, and the target fails when any part does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) -f flow/flow.mk views
 	@mkdir -p build
 	@{ $(MAKE) -k own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1; \
 	  echo $$? > build/signoff.status; } & \
 	wait
 	@{ $(MAKE) -k power-classes power-classes-case > build/power_classes.log 2>&1; echo $$? > build/power_classes.status; }
