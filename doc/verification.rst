@@ -52,9 +52,9 @@ Each run is selected by ``+test=NAME``. The times are those of the sign-off benc
      - 1.7 ms
      - 2.0 s
    * - reset_core
-     - DR-5. ``rst_core_n`` alone, at the start of a write's data phase, while a result word waits with ``res_ready`` low, in mid-capture, in mid-search, and one and two clk_sample cycles after the last sample of a capture, while the front end closes it. The cut transfer and every transfer during the reset get ERROR. The reset drops ``res_valid`` at once, and the lost word is never taken nor sent again. After each release, reads start in the clk_ahb cycle in which ``rst_core_n`` rises. They may get ERROR first, and every OKAY must carry the register's reset value. Every register is then checked at its reset value. The code memory is undefined after the reset, so the whole code is loaded again before the next pass (see What is not checked). While the word waits, FLOOR to PEAK3_HI already match the model, BUSY and SENDING are set and a START gets cause 2. The run ends with a seg1 pass that must reach the search and match, so a front end that kept its start acknowledge high through the late resets would hold that pass in CAPTURING.
-     - 3.2 ms
-     - 3.2 s
+     - DR-5. ``rst_core_n`` alone, at the start of a write's data phase, while a result word waits with ``res_ready`` low, in mid-capture, in mid-search, in block 1 of a search of two blocks, and one and two clk_sample cycles after the last sample of a capture, while the front end closes it. The cut transfer and every transfer during the reset get ERROR. The reset drops ``res_valid`` at once, and the lost word is never taken nor sent again. After each release, reads start in the clk_ahb cycle in which ``rst_core_n`` rises. They may get ERROR first, and every OKAY must carry the register's reset value. Every register is then checked at its reset value. The code memory is undefined after the reset, so the whole code is loaded again before the next pass (see What is not checked). While the word waits, FLOOR to PEAK3_HI already match the model, BUSY and SENDING are set and a START gets cause 2. The run ends with a seg1 pass that must reach the search and match, so a front end that kept its start acknowledge high through the late resets would hold that pass in CAPTURING. Every STATUS read of its one-block search must show BLOCK 0 (see STATUS.BLOCK after a core reset).
+     - 3.8 ms
+     - 1.3 s
    * - reset_sample
      - ``rst_sample_n`` alone. While the front end waits for the mark, the pass ends with cause 4 and a later mark starts nothing. In mid-capture, held low until the pass ends with cause 4 and CAPTURE_VALID 0. A START during that reset waits in CAPTURING and then captures seg1 normally. A reset while idle leaves CAPTURE_VALID set. A START in the first clk_ahb cycle after ``rst_sample_n`` rises gives a correct seg1 pass, with another sample reset during its search. A SEARCH with a sample reset during it matches seg1 again.
      - 1.4 ms
@@ -230,6 +230,19 @@ Sign-off takes no thirteenth run, so the check sits in ``ahb_protocol``, after t
 On the RTL before commit cc8e155 the run fails with ``read at clk_core offset 0 from SEARCHING set, after a SEARCH of 2 blocks: STATUS 0x000105c5, BLOCK 1 while block 0 runs``. With that failure turned into a note in a scratch copy of the bench, the reads at offsets 0 to 3 showed BLOCK 1, after completed and aborted searches alike, and those at 4 to 6 showed 0.
 
 The check adds 4.3 ms of simulated time to ``ahb_protocol``, and its watchdog goes from 1,500 us to 8,000 us. In sign-off's bench check on a loaded machine, ``ahb_protocol`` took 2.2 s against 0.4 s before, and the twelve runs 19.8 s against 17.6 s.
+
+STATUS.BLOCK after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+:doc:`interface` has ``rst_core_n`` end the pass and clear every register to its reset value, and STATUS.BLOCK reads 0 while block 0 of a search runs. Since commit cc8e155 the block index sits on the free-running clock. It is cleared by ``rst_core_n`` and in the cycle after a search ends or is aborted. The earlier core resets of ``reset_core`` all fall before block 1, where the index is 0 in any case. On a copy of the RTL in which ``block_index`` has no reset, the twelve runs of the bench of commit 6e6721f all passed.
+
+``reset_core`` therefore has a trial after the reset in mid-search. It writes BLOCKS 2 into SEARCH with seg1's FIRST_PHASE, starts a seg1 capture and reads STATUS back to back from SEARCHING on until BLOCK reads 1. BLOCK must step from 0 to 1 without going back, and the search must not end first. ``rst_core_n`` is then asserted as in the other trials, and the next trial writes seg1's settings again. In the seg1 pass that ends the run, every STATUS read from the first that shows SEARCHING until SEARCHING clears must show BLOCK 0. The first of these reads comes from the existing poll every 2 us, well inside the 1,084 cycles of seg1's single block, and the run fails at its start if seg1 has more than one block.
+
+On a copy of the RTL without that reset, built as sign-off builds the bench, ``reset_core`` fails with ``reset in search block 1, after the reset: STATUS reads 0x00010000, expected 0x00000000``. This comes from the reset-value check after the new trial's reset. That check reads the whole STATUS word while idle, although :doc:`interface` leaves BLOCK free outside SEARCHING. With the check limited to the other STATUS bits in a scratch copy of the bench, the run fails in its last pass with ``seg1 after resets in block 1 and at the end of a capture: STATUS 0x000100c5, BLOCK 1 in a search of 1 block``. With the BLOCK reads of that pass also taken out, the pass did not end within its 817 us and STATUS then showed block 76, because the sequencer's last-block compare meets the stale index only when the 9-bit index wraps, 511 blocks on.
+
+``signoff run signoff/acq_engine.toml --only lock,design,bench,mutants -j 4`` on the working tree with the new trial ended SIGNOFF PARTIAL with all four checks passed, 17 of 17 bench items, bench_block_cycles 20,524, and 29 of 30 mutants and 20 of 20 in control logic caught. Mutant 2 of that draw, the lost reset of ``block_index``, failed ``reset_core`` with the reset-value message above. The one survivor is the lost reset of the bin reader's ``accumulate`` register (see Mutants).
+
+The trial adds 0.6 ms of simulated time to ``reset_core``, which goes from 3.2 ms to 3.8 ms, and its watchdog goes from 5,000 us to 5,800 us. In sign-off's bench check, with load averages of about 7 and 9, ``reset_core`` took 1.6 s before the change and 1.3 s after it, and the twelve runs 19.2 s and 17.9 s. Run three times each, one after the other, it took 1.1 s to 1.5 s before and 1.4 s to 1.6 s after.
 
 Running the bench
 -----------------
@@ -456,6 +469,8 @@ Sign-off draws 30 mutants from the whole RTL and 20 from its control logic, and 
 The survivor (mutant 3) takes away the reset of the bin reader's ``accumulate`` register (``rtl/acq_bin_reader.sv``, line 73). That register only enables the clock gate of the lane accumulators. It sits on the bin reader's own gated clock, which runs only while a search is busy, so after ``rst_core_n`` the mutant keeps whatever value it had: high if the reset came in mid-search, and random after power-up. The lane accumulators then go on clocking while no search runs. They have no reset in either version, and nothing reads them while idle, because the hold registers load them only on a segment end, which is reset. Every search starts with one INIT cycle, in which the bin reader sets ``accumulate`` and ``restart`` together, so the accumulators are cleared on the next edge, long before the first bin arrives after the setup cycles and the replica preload. From the first busy cycle on, the mutant and the RTL hold the same state except for the accumulators, and those are overwritten. No port, no register read over AHB and no result word can differ, so the mutant is equivalent at the ports.
 
 It is not equivalent to the specification, though. Clocks, resets and crossings in :doc:`specification` says that the lanes stop when no search runs, and with this mutant they keep running after power-up or after a core reset in mid-search. The top-level bench checks the ports only, as sign-off requires of it, so it cannot catch the mutant. The clock gating unit test (see Clock gating) answers it: on a copy of the RTL with this change, its power-up run and its three mid-search reset runs fail. Sign-off's mutant check runs the top-level bench alone, so its count stays 29 of 30.
+
+On the RTL of commit cc8e155, with the block 1 trial of ``reset_core`` in the bench (see STATUS.BLOCK after a core reset), the draw numbers the same ``accumulate`` mutant 4, and it is still the only survivor. The bench caught 29 of 30 and 20 of 20. Mutant 2 of that draw takes away the reset of the search's block index, and ``reset_core`` catches it.
 
 Own checks
 ~~~~~~~~~~

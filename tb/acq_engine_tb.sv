@@ -1089,11 +1089,14 @@ module acq_engine_tb;
     // undefined, so the whole code is loaded again before the next pass.
     static task automatic test_reset_core();
       logic [47:0] first_word;
+      logic [31:0] two_blocks;
+      int block;
 
       load_lanes();
       load_case(0, "seg1");
       check_lanes();
       if (slot_words[0] == 0) fail("seg1 must send at least one result word for this test");
+      if (slot_blocks(0) != 1) fail("seg1 must search a single block for this test");
 
       // core reset at the start of a write's data phase
       op_clear();
@@ -1164,6 +1167,26 @@ module acq_engine_tb;
       #5000;
       if (sink.count != 0) fail("a result word came out after rst_core_n in mid-search");
 
+      // core reset in search block 1
+      two_blocks = (setting(0, ADDR_SEARCH, 32'h0140_0000) & ~32'h01FF_0000) | (32'd2 << 16);
+      load_code(0, 0);
+      apply_regs(0);
+      reg_write(ADDR_SEARCH, two_blocks);
+      sink.clear();
+      start_capture(0, -1);
+      wait_status(32'h1 << SEARCHING, 32'h1 << SEARCHING, slot_pass_us(0, 1), 0.0, "no search of 2 blocks after the capture");
+      block = 0;
+      forever begin
+        if (!status[SEARCHING])
+          fail($sformatf("search of 2 blocks: STATUS 0x%08h, the search ended before BLOCK read 1", status));
+        if (block_of(status) < block || block_of(status) > 1)
+          fail($sformatf("search of 2 blocks: STATUS.BLOCK went from %0d to %0d", block, block_of(status)));
+        block = block_of(status);
+        if (block == 1) break;
+        status_read();
+      end
+      core_reset("reset in search block 1");
+
       // core reset one and two sample cycles after the last sample, while
       // the front end closes the capture
       for (int late = 1; late < 3; late++) begin
@@ -1182,6 +1205,14 @@ module acq_engine_tb;
       start_capture(0, -1);
       wait_status(32'h1 << SEARCHING, 32'h1 << SEARCHING, slot_pass_us(0, 1), 2.0,
                   "START after resets at the end of a capture never reached the search");
+
+      // BLOCK 0 through seg1's single block, also after the reset in block 1
+      while (status[SEARCHING]) begin
+        if (block_of(status) != 0)
+          fail($sformatf("seg1 after resets in block 1 and at the end of a capture: STATUS 0x%08h, BLOCK %0d in a search of 1 block",
+                         status, block_of(status)));
+        status_read();
+      end
       finish_pass(0, 1, "seg1 after resets at the end of a capture");
     endtask
 
@@ -2380,7 +2411,7 @@ module acq_engine_tb;
       "workload":             watchdog_us = 13000.0;
       "normal":               watchdog_us = 11000.0;
       "settings_during_pass": watchdog_us = 2500.0;
-      "reset_core":           watchdog_us = 5000.0;
+      "reset_core":           watchdog_us = 5800.0;
       "reset_sample":         watchdog_us = 2500.0;
       "reset_ahb":            watchdog_us = 1500.0;
       "ahb_protocol":         watchdog_us = 8000.0;
