@@ -230,3 +230,35 @@ Release 2.1 adds the interrupt path test (:doc:`interface`, IRQ_TEST) as a metal
      - minor
      - ``eco/mask_diff_cases.sh`` and its case generator were committed with the ECO.
      - ``make mask-diff-cases``
+
+Release 2.2 moves the search's block index to the free-running clock, so that STATUS.BLOCK never shows an earlier search's block, and states in :doc:`interface` the latencies and orderings that verification needs. During its first full run, the RTL change and the new interface statements were read against the RTL by an engineer who had no part in them, by cycle counting at the rated clocks with the worst phase of the clocks. The reviewer found BLOCK at 0 from SEARCHING set on every path (completion, ABORT in capture, in search and in the completion cycle, ``rst_core_n``, START and SEARCH), no other reader of the index whose timing moved, and every stated bound met but one. These rows are what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - ``irq`` falls after ``rst_core_n`` at the fourth clk_ahb edge when the reset reaches ``irq_level`` just after an edge, so the stated bound of 3 cycles had no margin for the reset network's delay.
+     - minor
+     - The bound is 4 clk_ahb cycles, as the bench's monitor already used.
+     - text; ``acq_ahb_checker`` (4 cycles)
+   * - R6-2
+     - BLOCK steps to k in the first of block k's four setup cycles, four clk_core cycles before the first preload cycle from which :doc:`interface` measures a block's length, so "until block 1 begins" read two ways.
+     - minor
+     - :doc:`interface` states when BLOCK steps. No RTL change, since the step is where the sequencer starts block k and the setup cycles belong to it.
+     - text; ``ahb_protocol`` checks BLOCK 0 at the start of a search only
+   * - R6-3
+     - Causes 4 and 5 in the same cycle as a refused command take precedence over 2, 1 and 3, and :doc:`interface` does not say so.
+     - minor
+     - None. The order of 2, 1 and 3 is stated, and 4 and 5 end a running pass, which the command cannot then meet.
+     - not tried
+   * - R6-4
+     - A START that follows an ABORT at once arms the front end by the third clk_sample edge with about 27 ns to spare at the rated clocks, and the bench holds none of the latency bounds.
+     - minor
+     - None. Listed under What is not checked in :doc:`verification`.
+     - a probe, not in the tree

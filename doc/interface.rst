@@ -188,7 +188,7 @@ Reset values apply after ``rst_core_n``. All registers live in the core domain.
      - RW
      - word (offset - 0x800) / 4 of the code memory; chip 32i + j is bit j of word i. No reset, and undefined after ``rst_core_n`` (see Resets).
 
-Unused bits read 0 and must be written 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR, CAPTURED and IRQ_TEST where its bits 4, 5, 7 and 11 are 1 and changes nothing else. DONE and ERROR stay set until such a write or ``rst_core_n``. START and SEARCH do not clear them, so software clears DONE before each command. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register, SEGMENTS x 1023 + LANES cycles after its first preload cycle.
+Unused bits read 0 and must be written 0. RO registers ignore writes. A write to STATUS clears DONE, ERROR, CAPTURED and IRQ_TEST where its bits 4, 5, 7 and 11 are 1 and changes nothing else. DONE and ERROR stay set until such a write or ``rst_core_n``. START and SEARCH do not clear them, so software clears DONE before each command. The registers from FLOOR to PEAK3_HI are cleared by ``rst_core_n`` and rewritten when a search completes, before the first result word is offered. A block's length runs from its first preload cycle to the next block's first preload cycle; the last block ends when its last bin has left the buffer read register, SEGMENTS x 1023 + LANES cycles after its first preload cycle. STATUS.BLOCK steps to ``k`` four ``clk_core`` cycles before block ``k``'s first preload cycle, as the replica generator begins to load that block's first code words.
 
 STATUS.ERROR_CAUSE holds the cause of the latest error:
 
@@ -250,7 +250,7 @@ The result port sends one word for each marked peak, in rank order, with a valid
 Interrupt
 ---------
 
-``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2]) or (IRQ_TEST and IRQ_ENABLE[3])``, seen through a synchroniser into ``clk_ahb``. It rises at most 4 ``clk_ahb`` cycles after the flag sets. After a write that sets the enable while the flag is set, or that clears the bit or the enable, it follows at most 1 ``clk_ahb`` cycle after the end of the write's data phase. It is low while ``rst_ahb_n`` is asserted, and falls at most 3 ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
+``irq`` is high while ``(DONE and IRQ_ENABLE[0]) or (ERROR and IRQ_ENABLE[1]) or (CAPTURED and IRQ_ENABLE[2]) or (IRQ_TEST and IRQ_ENABLE[3])``, seen through a synchroniser into ``clk_ahb``. It rises at most 4 ``clk_ahb`` cycles after the flag sets. After a write that sets the enable while the flag is set, or that clears the bit or the enable, it follows at most 1 ``clk_ahb`` cycle after the end of the write's data phase. It is low while ``rst_ahb_n`` is asserted, and falls at most 4 ``clk_ahb`` cycles after ``rst_core_n`` is asserted.
 
 A flag that is cleared within a cycle or two of its set (a STATUS write of 1 that reaches the core just after the capture completes, for example) gives an ``irq`` pulse of one ``clk_ahb`` cycle or none, depending on the phase of the clocks. For CAPTURED, CAPTURE_VALID still shows that the capture completed.
 

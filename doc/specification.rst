@@ -679,7 +679,7 @@ To use a flop, the fix connects CLK to the leaf net of the registers it works wi
 
 A fix lists the spares it uses in a tab-separated table (``eco/spares_2_1.tsv`` for release 2.1) with one row a spare and the columns ``function``, ``instance``, ``cell``, ``cluster`` and ``pins``. Lines that start with ``#`` are comments, and the first other line is the header. The ``pins`` column gives, as ``PIN=NET`` separated by spaces, every pin that the fix moves off its tie net or connects, outputs included. ``NET`` is a net of the release's final database or a new net whose name starts with ``eco_``, and pins that are not listed stay on their ties.
 
-``eco/check_spare_table.py`` tests the table against the placed database of the release that carries the spares (``make -f flow/flow.mk check-spare-table``, with the table in ``SPARE_TABLE``). It fails on:
+``eco/check_spare_table.py`` tests the table against the placed database of the release that carries the spares (``make check-spare-table``, with the table in ``SPARE_TABLE``, from ``eco/eco.mk``, which the Makefile of release 2.1 includes). It fails on:
 
 - an instance that does not exist or is named twice, or whose cell or cluster differs from the table
 - a spare that is already in use, with an input off the tie nets of its own cluster or a connected output
@@ -761,7 +761,9 @@ The new flops are the scan twins of what synthesis chose. They take their clock,
 ECO of release 2.1
 ------------------
 
-Release 2.1 adds the interrupt path test (CTRL.IRQ_TEST, STATUS.IRQ_TEST and IRQ_ENABLE[3], see :doc:`interface`) to release 2.0's layout in the metal layers alone, on release 2.0's spare cells. ``rtl/`` holds release 2.1, and ``eco/base_sources.py`` gives back release 2.0's RTL in ``build/base/`` by ``eco/rtl_2_0.patch``, checking every file against ``eco/rtl_2_0.sha256``. The flow builds release 2.0's layout from it in ``build/flow/``, and ``make check-base`` holds that layout's final DEF to the digest of run 18's (``eco/release_2_0_final_def.sha256``). ``eco/spare_eco.py`` then makes the change on a copy of that database in ``build/eco/flow/``, where the flow's own rules write the timing reports, the GDS and the hand-off views.
+Release 2.1 added the interrupt path test (CTRL.IRQ_TEST, STATUS.IRQ_TEST and IRQ_ENABLE[3], see :doc:`interface`) to release 2.0's layout in the metal layers alone, on release 2.0's spare cells. Its ``rtl/`` held release 2.1, and ``eco/base_sources.py`` gave back release 2.0's RTL in ``build/base/`` by ``eco/rtl_2_0.patch``, checking every file against ``eco/rtl_2_0.sha256``. The flow built release 2.0's layout from it in ``build/flow/``, and ``make check-base`` held that layout's final DEF to the digest of run 18's (``eco/release_2_0_final_def.sha256``). ``eco/spare_eco.py`` then made the change on a copy of that database in ``build/eco/flow/``, where the flow's own rules wrote the timing reports, the GDS and the hand-off views.
+
+Release 2.2 moves the block index of ``acq_search`` to the free-running clock, which spares cannot carry in metal, so it builds the whole layout again from ``rtl/``. The scripts, patches and tables of release 2.1 stay in ``eco/``, with their make rules in ``eco/eco.mk``, which the Makefile no longer includes, and release 2.1 is rebuilt from its release commit (bce835e). The method below is written as it was used.
 
 The logic is mapped by hand. In release 2.0's netlist we found the nets that the new logic needs, each by tracing its cone to the registers, and the table below uses them. The write strobes and read selects already exist as single nets, so the two new registers need five gates, and the two read bits and the interrupt six more.
 
