@@ -323,6 +323,56 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $split_count buffers added for the fanout limit"
+
+# A free load on every register leaf
+# The tree builder's copies of a root buffer can drive eight flops of their own, which
+# leaves no load for a spare flop of a later fix. Such a leaf is split evenly between
+# its driver and a copy of it beside it, at most seven flops each.
+set leaf_split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+  }
+  if {$flops == 0 || [llength $loads] < 8} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set location [$buffer getLocation]
+  set input [[$buffer findITerm A] getNet]
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 6) / 7}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first $size} {$first < [llength $loads]} {incr first $size} {
+    set name [$buffer getName]_leaf_[incr leaf_split_count]
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    $copy setLocation {*}$location
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    set branch [odb::dbNet_create $block ${name}_output]
+    $branch setSigType CLOCK
+    [$copy findITerm X] connect $branch
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+}
+puts "cts: $leaf_split_count buffers added for a free load on register leaves"
 detailed_placement
 global_connect
 
