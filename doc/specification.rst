@@ -475,7 +475,7 @@ The power grid has Metal1 followpins, horizontal Metal5 straps that cross the SR
 Cells and area
 --------------
 
-Synthesis maps for delay with ABC's classic mapper and no buffer pass. The netlist of release 2.0 has 37,163 logic cells, 6,245 flops and 26 clock gates in 588,463 um2, and ten buffers that join output ports to the constant that drives them (``reports/synth_cells.txt`` and ``synth_stat.txt``). Up to release 1.2 the ABC script also ran its buffer pass, which added 8,993 buffers sized for a load model without placement. The floorplan stage has removed every one of them again since the flow's first version, so none reached a placed database. Only release 1.2's ECO, which copied its cones straight from the synthesized netlist, carried 121 of them into the layout. The pass is now left out, and ``repair_design`` buffers the nets that need it once the cells are placed. Leaving it out does not change the logic, which has the same 37,163 cells either way.
+Synthesis maps for delay with ABC's classic mapper and no buffer pass. The netlist of release 2.2 has 37,050 logic cells, 6,247 flops and 26 clock gates in 588,113 um2, and ten buffers that join output ports to the constant that drives them (``reports/synth_cells.txt`` and ``synth_stat.txt``). Up to release 1.2 the ABC script also ran its buffer pass, which added 8,993 buffers sized for a load model without placement. The floorplan stage has removed every one of them again since the flow's first version, so none reached a placed database. Only release 1.2's ECO, which copied its cones straight from the synthesized netlist, carried 121 of them into the layout. The pass is now left out, and ``repair_design`` buffers the nets that need it once the cells are placed. Leaving it out did not change the logic of release 2.0, which had the same 37,163 cells either way.
 
 The area that the old buffer count suggested was therefore never in the layout. What was there instead were tie cells. The floorplan stage gives every constant input a tie cell of its own, and 5,247 of the 7,170 in release 1.2's final database held the RESET_B pin of a flop without reset high. They took 52,037 um2, 6% of the standard-cell area. Release 2.0's netlist has 7,180 at the floorplan. After global placement, ``flow/share_ties.tcl`` walks the loads of each constant along 40 um strips and lets up to eight neighbours within 40 um share one tie cell at their centre, since 8 is the kit's fanout limit. On run 15 1,167 tie cells remained in the final database (8,470 um2, against 52,037 um2 in release 1.2's). A tie cell that drives an output port keeps its own net until the scan stage replaces it (the ten ``scan_out`` ties), and the core's reset synchroniser keeps its own tie, which the clock tree stage moves to the tap together with it. From commit 5eb2247 every SRAM pin keeps a tie of its own as well, because run 15's record read two strict antenna failures as shared ties of eight SRAM pins (:doc:`../runs/15_respin`). On run 15's global placement that leaves 2,785 tie cells instead of 1,167, about 11,700 um2 more. That reading was wrong. Traced through the layout, the two failing nets are functional SRAM address nets that pass the SRAM pins next to those ties, and own ties did not clear them on run 16 (``flow/README.rst``, Antenna diodes at SRAM inputs). The own ties stay in release 2.0, since run 16 and later runs were built and signed off with them, and sharing them again has not been through a run.
 
@@ -675,7 +675,7 @@ Using a spare in a metal-only fix
 
 A fix may use any spare cell of any cluster and the tie nets of its cluster. No cell is added, moved or resized. To use a gate, the fix lifts its dont_touch, moves the inputs it needs from their tie nets to the design's nets and connects the output. Inputs it does not use stay tied, or move to the other tie net of the same cluster, as long as no tie cell drives more than 8 inputs. For example, a missing inversion on one bit is fixed by taking a NAND2's A pin and output, and a register that must hold its value gets a MUX2 in front of its D pin with S on the enable.
 
-To use a flop, the fix connects CLK to the leaf net of the registers it works with, RESET_B to their reset, D to its logic and SCE to the scan enable with SCD on its own Q, as the scan stage leaves every unstitched flop. The kit's fanout limit of 8 holds on clock nets, so the tree builder puts at most 7 sinks on a leaf, and ``check_spares.py --tree`` fails on a register's leaf net with 8 loads. Every register's leaf therefore has a load free, and the leaf of any register lies within the 150 um of reach plus the 60 um of a leaf cluster from its nearest cluster. Reset nets get no such slack from repair, and about half of them carry 8 loads. A flop without reset takes RESET_B from its cluster's tiehi, which has a load to spare. A flop with reset needs a reset net with a free load, or the cluster's buf_8 inserted into a full one. The new sink changes its leaf net, so the fix must time the clock skew and hold again. The flop stays out of the chains unless the fix also relinks one.
+To use a flop, the fix connects CLK to the leaf net of the registers it works with, RESET_B to their reset, D to its logic and SCE to the scan enable with SCD on its own Q, as the scan stage leaves every unstitched flop. The kit's fanout limit of 8 holds on clock nets, so the tree builder puts at most 7 sinks on a leaf, the clock tree stage splits any leaf that still has 8, and ``check_spares.py --tree`` fails on a register's leaf net with 8 loads. Every register's leaf therefore has a load free, and the leaf of any register lies within the 150 um of reach plus the 60 um of a leaf cluster from its nearest cluster. Reset nets get no such slack from repair, and about half of them carry 8 loads. A flop without reset takes RESET_B from its cluster's tiehi, which has a load to spare. A flop with reset needs a reset net with a free load, or the cluster's buf_8 inserted into a full one. The new sink changes its leaf net, so the fix must time the clock skew and hold again. The flop stays out of the chains unless the fix also relinks one.
 
 A fix lists the spares it uses in a tab-separated table (``eco/spares_2_1.tsv`` for release 2.1) with one row a spare and the columns ``function``, ``instance``, ``cell``, ``cluster`` and ``pins``. Lines that start with ``#`` are comments, and the first other line is the header. The ``pins`` column gives, as ``PIN=NET`` separated by spaces, every pin that the fix moves off its tie net or connects, outputs included. ``NET`` is a net of the release's final database or a new net whose name starts with ``eco_``, and pins that are not listed stay on their ties.
 
