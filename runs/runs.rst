@@ -201,12 +201,21 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
      - base DEF equal to run 18's, ECO DEF byte-identical to run 19's; cells 815,919 um2, 0 added or moved; power 5.804 mW; insertion 2.223 ns, skew 0.492 ns; ``make signoff`` 3 h 6 min
+   * - 21
+     - b30fb6c
+     - release 2.2 from a clean checkout: first pass SIGNOFF PASS with one own check failing (a register clock leaf at 8 loads), clock tree stage fixed and the flow rerun from it; ``make signoff SIGNOFF_ARGS=--record`` SIGNOFF PASS, 29 passed, every own check passed, ``make handoff`` and its read-back passed, ``signoff run --release`` SIGNOFF PASS, 30 passed
+     - +0.112
+     - 0
+     - +0.053
+     - 0
+     - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
+     - cells 814,898 um2, 48,038 placed; power 5.789 mW; insertion 2.248 ns, skew 0.496 ns; flow 52 min, second pass 87 min
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
 The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 12. A later RTL change needs a reason from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. Under ``acq_engine`` it holds run 18's figures, written by a whole sign-off with ``--record`` on run 18's build (:doc:`18_release`, Recording run), and under ``acq_engine_eco`` release 1.2's figures of run 13 (SIGNOFF PASS, :doc:`13_eco`), which no configuration of the main tree reads now.
+``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. Under ``acq_engine`` it holds run 21's figures, written by the whole sign-off of ``make signoff SIGNOFF_ARGS=--record`` on release 2.2's build (:doc:`21_release`), and under ``acq_engine_eco`` release 1.2's figures of run 13 (SIGNOFF PASS, :doc:`13_eco`), which no configuration of the main tree reads now.
 
 Records:
 
@@ -229,4 +238,5 @@ Records:
 - :doc:`18_release` (run 18, release 2.0 from a clean checkout)
 - :doc:`19_eco` (run 19, release 2.1's spare-cell ECO in the working checkout)
 - :doc:`20_release` (run 20, release 2.1 from a clean checkout)
+- :doc:`21_release` (run 21, release 2.2 from a clean checkout)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)
