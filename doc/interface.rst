@@ -218,7 +218,7 @@ A command to which more than one cause applies gets the first of 2, 1 and 3.
 
 ERROR sets with each of these, and DONE sets only when a pass completes, after its last marked word has been taken. A completed capture sets CAPTURE_VALID, which stays set until a START begins a pass, or until ``rst_core_n``. The number of captured segments is kept with it. SEARCH over a capture of more segments than SEGMENTS uses its first SEGMENTS segments.
 
-A START arms the front end, which then captures from the first ``rf_mark`` that it samples high at or after the third ``clk_sample`` edge after the end of the START write's data phase, also when the START follows an ABORT at once. After a release of ``rst_sample_n``, the front end is armed at the latest at the ninth ``clk_sample`` edge after the release, if that comes later.
+A START arms the front end at the latest at the third ``clk_sample`` edge after the end of the START write's data phase, also when it follows an ABORT at once, and the capture starts at the first ``rf_mark`` that the front end samples high once armed. Whether a mark sampled at an earlier edge starts it is free. After a release of ``rst_sample_n``, the front end is armed at the latest at the ninth ``clk_sample`` edge after the release, if that comes later.
 
 CAPTURED tells software that the samples are in the buffer, so that the RF front end can be switched off while the search runs. It sets in the ``clk_core`` cycle in which a capture completes, the same event that sets CAPTURE_VALID, at most 28 ``clk_core`` cycles after the ``clk_sample`` edge at which the front end takes the capture's last sample, and the pass goes on with its search. A START therefore sets it once, at the end of its capture. A capture that ends by ABORT, the completion cycle included, or by ``rst_sample_n`` does not set it, and SEARCH never does. Unlike CAPTURE_VALID, it is not cleared by START. It stays set until software writes 1 to STATUS bit 7 or ``rst_core_n`` is asserted, so software clears it before each START, because a CAPTURED left from an earlier pass would look like the end of the new capture. CAPTURED and IRQ_ENABLE[2] came with release 1.2. In release 1.1 both bits read 0 and ignore writes, so a driver written for 1.1 that writes ones to the unused bits of IRQ_ENABLE gets the new interrupt on 1.2.
 

@@ -585,7 +585,7 @@ What is not checked
 - A transfer that the core carried out just before ``rst_core_n`` fell can get OKAY or ERROR, depending on whether its acknowledge entered the AHB side's synchroniser before the reset cleared it, and the reset then clears what it wrote. :doc:`interface` (Resets) now states this, from a reading of ``acq_bridge`` and ``acq_ahb_slave``. No test aims at that window: the reset order test accepts either response for a transfer whose address phase came before the reset, and the bench cuts a write only at the start of its data phase.
 - Which cause is reported when two apply at once (for example an out-of-range setting without a capture) is fixed by :doc:`interface` (the first of 2, 1 and 3) but not tried.
 - The bench's bounds on ``irq`` (8 clk_ahb cycles to rise, 6 to fall after the write that clears it, 4 after ``rst_core_n``) are looser than those of :doc:`interface` (4 after the flag sets, 1 after the end of the write's data phase, 4 after ``rst_core_n``).
-- The other latency bounds of :doc:`interface` (wait states, the first result word, CAPTURED after the last sample, the arming of the front end after START, ABORT and ``rst_sample_n``) were read off the RTL and measured once in the twelve bench runs and a trial run, with ``clk_core`` at seven phases against ``clk_ahb``, by a probe that is not in the tree. The largest values seen were 8 and 11 wait states, 662 cycles to the first word at 61 lanes (10 x LANES + 52, which the search unit test showed at 48, 61, 64 and 96 lanes up to done), 27.4 cycles to CAPTURED, and the third and ninth clk_sample edges for the arming. The bench holds none of them as a bound.
+- The other latency bounds of :doc:`interface` (wait states, the first result word, CAPTURED after the last sample, the arming of the front end after START, ABORT and ``rst_sample_n``) were read off the RTL and measured once in the twelve bench runs and a trial run, with ``clk_core`` at seven phases against ``clk_ahb``, by a probe that is not in the tree. The largest values seen were 8 and 11 wait states, 662 cycles to the first word at 61 lanes (10 x LANES + 52, which the search unit test showed at 48, 61, 64 and 96 lanes up to done), 27.4 cycles to CAPTURED, and the third and ninth clk_sample edges as the latest arming. The bench holds none of them as a bound.
 - The resets at the end of a capture are timed from the case's last sample. With the present front end both make it see the start level fall in the two clk_sample cycles in which it writes its last word, and one of them still would if its pipeline grew or shrank by one cycle.
 - The contents of the code memory after ``rst_core_n``. :doc:`interface` (Resets) makes them undefined, because the registers on the macro's address and control pins clear asynchronously and can change inside its setup or hold window. The SRAM model of the RTL simulation keeps its words through the reset, and static timing does not check the assertion of the reset against the macro's clock, so neither can show a lost word. The bench follows the rule instead, as described under Testbench and reset_core.
 - Clock gating beyond the search datapath. The clock gating unit test checks the seventeen gates of the search datapath, but not the front end's gate on ``clk_sample``, nor any gate in test mode, and the power figure comes from the workload run alone.
