@@ -72,7 +72,7 @@ own-layout-checks:
 	$(MAKE) -f flow/flow.mk -k check-floorplan check-floorplan-case check-floorplan-final \
 	  check-clock check-clock-cases check-clock-final scan-shift scan-shift-case scan-ends scan-ends-case trunk-report trunk-report-case \
 	  check-footprint check-footprint-case xcheck-netlist xcheck-netlist-case check-spares check-spares-case check-spares-final check-spares-final-case check-ties check-ties-case \
-	  power-sources route-summary buffer-census strict-antenna strict-antenna-case
+	  power-sources route-summary buffer-census check-diodes check-diodes-case strict-antenna strict-antenna-case
 
 # From a clean checkout to GDS and the hand-off views, then the whole sign-off with the own
 # checks beside it, and the power by class and unit from sign-off's table. Everything always

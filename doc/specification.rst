@@ -477,7 +477,7 @@ Cells and area
 
 Synthesis maps for delay with ABC's classic mapper and no buffer pass. The netlist of release 2.2 has 37,050 logic cells, 6,247 flops and 26 clock gates in 588,113 um2, and ten buffers that join output ports to the constant that drives them (``reports/synth_cells.txt`` and ``synth_stat.txt``). Up to release 1.2 the ABC script also ran its buffer pass, which added 8,993 buffers sized for a load model without placement. The floorplan stage has removed every one of them again since the flow's first version, so none reached a placed database. Only release 1.2's ECO, which copied its cones straight from the synthesized netlist, carried 121 of them into the layout. The pass is now left out, and ``repair_design`` buffers the nets that need it once the cells are placed. Leaving it out did not change the logic of release 2.0, which had the same 37,163 cells either way.
 
-The area that the old buffer count suggested was therefore never in the layout. What was there instead were tie cells. The floorplan stage gives every constant input a tie cell of its own, and 5,247 of the 7,170 in release 1.2's final database held the RESET_B pin of a flop without reset high. They took 52,037 um2, 6% of the standard-cell area. Release 2.0's netlist has 7,180 at the floorplan. After global placement, ``flow/share_ties.tcl`` walks the loads of each constant along 40 um strips and lets up to eight neighbours within 40 um share one tie cell at their centre, since 8 is the kit's fanout limit. On run 15 1,167 tie cells remained in the final database (8,470 um2, against 52,037 um2 in release 1.2's). A tie cell that drives an output port keeps its own net until the scan stage replaces it (the ten ``scan_out`` ties), and the core's reset synchroniser keeps its own tie, which the clock tree stage moves to the tap together with it. From commit 5eb2247 every SRAM pin keeps a tie of its own as well, because run 15's record read two strict antenna failures as shared ties of eight SRAM pins (:doc:`../runs/15_respin`). On run 15's global placement that leaves 2,785 tie cells instead of 1,167, about 11,700 um2 more. That reading was wrong. Traced through the layout, the two failing nets are functional SRAM address nets that pass the SRAM pins next to those ties, and own ties did not clear them on run 16 (``flow/README.rst``, Antenna diodes at SRAM inputs). The own ties stay in release 2.0, since run 16 and later runs were built and signed off with them, and sharing them again has not been through a run.
+The area that the old buffer count suggested was therefore never in the layout. What was there instead were tie cells. The floorplan stage gives every constant input a tie cell of its own, and 5,247 of the 7,170 in release 1.2's final database held the RESET_B pin of a flop without reset high. They took 52,037 um2, 6% of the standard-cell area. Release 2.0's netlist has 7,180 at the floorplan. After global placement, ``flow/share_ties.tcl`` walks the loads of each constant along 40 um strips and lets up to eight neighbours within 40 um share one tie cell at their centre, since 8 is the kit's fanout limit. On run 15 1,167 tie cells remained in the final database (8,470 um2, against 52,037 um2 in release 1.2's). A tie cell that drives an output port keeps its own net until the scan stage replaces it (the ten ``scan_out`` ties), and the core's reset synchroniser keeps its own tie, which the clock tree stage moves to the tap together with it. From commit 5eb2247 every SRAM pin keeps a tie of its own as well, because run 15's record read two strict antenna failures as shared ties of eight SRAM pins (:doc:`../runs/15_respin`). On run 15's global placement that leaves 2,785 tie cells instead of 1,167, about 11,700 um2 more. That reading was wrong. Traced through the layout, the two failing nets are functional SRAM address nets that pass the SRAM pins next to those ties, and own ties did not clear them on run 16. Each own tie now serves as its SRAM input's antenna diode where it lies within 35 um of the pin (``flow/README.rst``, Antenna diodes at SRAM edges). The own ties stay in release 2.0, since run 16 and later runs were built and signed off with them, and sharing them again has not been through a run.
 
 The outline is that of releases 1.1 and 1.2 (die 2,888.64 x 1,806.84 um), which the chip's floorplan keeps, so it no longer follows the netlist. With every flop at its scan size and every constant input on a tie cell of its own, the netlist of release 2.0 fills 51.98% of the core, against 51.96% in release 1.2. With the tie cells shared eight to a cell it would fill 51.09%. Sharing left 1,167 tie cells besides the ten on output ports, which give 51.12%, and the spare cells add 0.32% of the core, so placement starts from 51.44%.
 

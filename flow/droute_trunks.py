@@ -12,7 +12,7 @@ from openroad import Design, Tech
 tech = Tech()
 design = Design(tech)
 tcl = strict_tcl(design)
-tcl("set stage_input groute.odb; source flow/route_load.tcl")
+tcl("set stage_input groute_diodes.odb; source flow/route_load.tcl")
 block = design.getBlock()
 build = os.environ["FLOW_BUILD"]
 reports = f"{build}/reports"

@@ -335,12 +335,13 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTE
 VIEWS := $(FLOW_BUILD)/views
 ROUTE_SCRIPTS := flow/route_load.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: groute droute hold-eco antenna-eco finish views scan-ends scan-ends-case trunk-report trunk-report-case route-summary check-clock-final power-sources
+.PHONY: groute place-diodes droute hold-eco antenna-eco finish views scan-ends scan-ends-case trunk-report trunk-report-case route-summary check-clock-final power-sources
 
 # Defined ahead of the rules that name it, since make expands a rule's prerequisites as it reads them
 FINAL_TIMING := $(foreach corner,slow fast,$(REPORTS)/final_timing_$(corner).txt)
 
 groute: $(FLOW_BUILD)/groute.odb
+place-diodes: $(FLOW_BUILD)/groute_diodes.odb
 droute: $(FLOW_BUILD)/routed.odb
 hold-eco: $(FLOW_BUILD)/eco_fast.odb
 antenna-eco: $(FLOW_BUILD)/final.odb
@@ -378,9 +379,16 @@ echo "$(1): $$(( $$(date +%s) - start )) s" > $(REPORTS)/$(1).runtime; \
 tail -n 20 $(LOGS)/$(1).log; exit $$status
 endef
 
+# Antenna diodes beside the SRAM inputs and the gates that the SRAMs drive, on the global routes
+$(STAMPS)/place_diodes.sha256: $(FLOW_BUILD)/groute.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/groute.odb flow/place_diodes.py flow/diode_rule.py $(ROUTE_SCRIPTS))
+
+$(FLOW_BUILD)/groute_diodes.odb: $(STAMPS)/place_diodes.sha256
+	$(call route_python_session,place_diodes,flow/place_diodes.py,)
+
 # Detailed routing: the trunks alone, then every other net around them
-$(STAMPS)/droute.sha256: $(FLOW_BUILD)/groute.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/groute.odb flow/droute_trunks.py flow/droute.py flow/held_wires.py $(ROUTE_SCRIPTS))
+$(STAMPS)/droute.sha256: $(FLOW_BUILD)/groute_diodes.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/groute_diodes.odb flow/droute_trunks.py flow/droute.py flow/held_wires.py $(ROUTE_SCRIPTS))
 
 $(FLOW_BUILD)/routed.odb: $(STAMPS)/droute.sha256
 	$(call route_python_session,droute_trunks,flow/droute_trunks.py,)
@@ -406,7 +414,7 @@ $(FLOW_BUILD)/eco_fast.odb: $(STAMPS)/hold_eco.sha256 $(DROUTE_TIMING)
 # the SRAM's own metal is added, on the routed database after the timing ECO; its output is
 # the final database
 $(STAMPS)/antenna_eco.sha256: $(FLOW_BUILD)/eco_fast.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/eco_fast.odb $(FLOW_BUILD)/eco_fast.def flow/antenna_eco.py flow/held_wires.py $(ROUTE_SCRIPTS) $(KIT_VIEWS))
+	$(call content_stamp,$(FLOW_BUILD)/eco_fast.odb $(FLOW_BUILD)/eco_fast.def flow/antenna_eco.py flow/diode_rule.py flow/held_wires.py $(ROUTE_SCRIPTS) $(KIT_VIEWS))
 
 $(FLOW_BUILD)/final.odb: $(STAMPS)/antenna_eco.sha256
 	$(call route_python_session,antenna_eco,flow/antenna_eco.py,ECO_INPUT=eco_fast.odb ECO_OUTPUT=eco_antenna.odb)
@@ -436,6 +444,31 @@ $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).sdc &
 $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP)_%.spef: $(FLOW_BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
 	$(call route_session,views_$*,flow/views.tcl,ROUTE_CORNER=$*)
+
+# Diodes beside every SRAM input and every gate that an SRAM drives, on the final database
+.PHONY: check-diodes check-diodes-case
+check-diodes: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(REPORTS)
+	$(OPENROAD) -no_init -python -exit flow/check_diodes.py --db $(FLOW_BUILD)/final.odb --report $(REPORTS)/diodes_final.txt
+
+# The check must reject a copy of the final database without the diode beside one SRAM
+# input, one without the diode beside one gate that an SRAM drives, and one with the tie of
+# one tied SRAM input moved 60 um off, each for that pin
+check-diodes-case: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	@for kind in sram gate tie; do \
+	  $(OPENROAD) -no_init -python -exit tests/cases/antenna/remove_protection.py $(FLOW_BUILD)/final.odb \
+	    $(FLOW_BUILD)/cases/diodes_$$kind.odb $$kind > $(FLOW_BUILD)/cases/diodes_$${kind}_make.log 2>&1 \
+	    || { tail $(FLOW_BUILD)/cases/diodes_$${kind}_make.log; exit 1; }; \
+	  pin=$$(sed -n 's/^pin //p' $(FLOW_BUILD)/cases/diodes_$${kind}_make.log); \
+	  $(OPENROAD) -no_init -python -exit flow/check_diodes.py --db $(FLOW_BUILD)/cases/diodes_$$kind.odb \
+	    --report $(FLOW_BUILD)/cases/diodes_$$kind.txt > $(FLOW_BUILD)/cases/diodes_$$kind.log 2>&1; status=$$?; \
+	  grep "^check_diodes: FAIL" $(FLOW_BUILD)/cases/diodes_$$kind.log; \
+	  if [ $$status -eq 1 ] && [ -n "$$pin" ] && grep -qF " $$pin on " $(FLOW_BUILD)/cases/diodes_$$kind.log \
+	    && grep -q "^check_diodes: FAIL, 1 of " $(FLOW_BUILD)/cases/diodes_$$kind.log; then \
+	    echo "check_diodes.py rejected $$pin ($$kind case)"; \
+	  else echo "check_diodes.py did not reject $$pin ($$kind case) as it must"; exit 1; fi; \
+	done
 
 # The kit's antenna deck made strict, on the final layout
 .PHONY: strict-antenna strict-antenna-case

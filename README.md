@@ -49,7 +49,7 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
 
 It runs the model tests and a check that the committed test cases equal a fresh generation, the four-state reset check (and its planted fault), `signoff run signoff/acq_engine.toml --only lock,design,bench,mutants,coverage` on the RTL, the flow from synthesis to placement with the spare cells placed and its constraint, floorplan, footprint and spare-cell checks (each also run on a planted bad input), `signoff run --early` on the placed database, and size, structure and crossings on the database with the scan chains stitched. It passed on a clean clone of commit 6f17782 in 5 minutes 48 seconds, on commit 93661be in 6 minutes 20 seconds with release 2.2's flow running beside it, on commit b578de3 in 12 minutes 16 seconds, with the unit tests running beside it for 3 minutes, and of commit be059ab in 12 minutes 46 seconds, with a whole flow and other checks loading the machine, and on a clean clone of commit 82a35b5 in 9 minutes 31 seconds, of commit 31c8509 in 8 minutes 15 seconds, of commit 7a32852 in about 10 minutes with a whole sign-off running beside it, and of commit 8c1d459 in 11 minutes 43 seconds with a routing run beside it. Before release 2.0 it also ran release 1.2's bench on a patched copy, and it passed on commit 9a2fadb in 10 minutes 33 seconds with release 1.2's sign-off DRC running beside it.
 
-`make signoff` builds the layout from a clean checkout (`build/flow/`) to its GDS and hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` at `-j 12` with the own checks beside it. It fails if either fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, as run 21 did for release 2.2's new layout. On run 21, the release run of 2.2, the flow took 52 minutes on 8 threads from a clean checkout, and after a fix to the clock tree stage `make signoff` ran again from that stage in 87 minutes: the flow 46 minutes, then sign-off 41 minutes (DRC 2,387 s) with the own checks beside it (20 minutes) ([runs/21_release.rst](runs/21_release.rst)). On run 20, the release run of 2.1, it built release 2.0's layout, applied the spare-cell ECO and signed it off in 3 hours 6 minutes ([runs/20_release.rst](runs/20_release.rst)). On run 18, the release run of 2.0, it took 2 hours 40 minutes from a clean checkout: the flow 79 minutes on 8 threads, then sign-off 80 minutes (DRC 4,815 s) with the own checks beside it ([runs/18_release.rst](runs/18_release.rst)). On run 14, the release run of 1.2, it took 3 hours 22 minutes from a clean checkout, with release 1.2's ECO and its own sign-off after release 1.1's flow ([runs/14_release.rst](runs/14_release.rst)). On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation on the RTL and on the final netlist, the landing check of the same-cycle bench trials (`make landing`), the unit tests (the reset release orders and the clock gating among them), the check that the committed power sources match the grid, the footprint against release 1.2's record (`flow/footprint.py`), the spare cells and their reach (`flow/check_spares.py`, with a free load on every clock leaf on the final database) and the shared tie nets (`flow/check_ties.py`). Each has a target that runs it on a planted bad input and passes only if it fails there. After sign-off, `make signoff` sums sign-off's power table by class and by unit (`make power-classes`), and `make buffer-census` counts the buffers of each stage by origin.
+`make signoff` builds the layout from a clean checkout (`build/flow/`) to its GDS and hand-off views (`build/flow/views/`: GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and fast corners), then runs the whole `signoff run signoff/acq_engine.toml` at `-j 12` with the own checks beside it. It fails if either fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, as run 21 did for release 2.2's new layout. On run 21, the release run of 2.2, the flow took 52 minutes on 8 threads from a clean checkout, and after a fix to the clock tree stage `make signoff` ran again from that stage in 87 minutes: the flow 46 minutes, then sign-off 41 minutes (DRC 2,387 s) with the own checks beside it (20 minutes) ([runs/21_release.rst](runs/21_release.rst)). On run 20, the release run of 2.1, it built release 2.0's layout, applied the spare-cell ECO and signed it off in 3 hours 6 minutes ([runs/20_release.rst](runs/20_release.rst)). On run 18, the release run of 2.0, it took 2 hours 40 minutes from a clean checkout: the flow 79 minutes on 8 threads, then sign-off 80 minutes (DRC 4,815 s) with the own checks beside it ([runs/18_release.rst](runs/18_release.rst)). On run 14, the release run of 1.2, it took 3 hours 22 minutes from a clean checkout, with release 1.2's ECO and its own sign-off after release 1.1's flow ([runs/14_release.rst](runs/14_release.rst)). On run 12, before the ECO, it took 2 hours 44 minutes: the flow 76 minutes on 8 threads, more than half of it the two routing sessions (47 minutes) and the hold ECO (5.5 minutes), then sign-off at `-j 12` with the own checks beside it, 89 minutes, most of it in DRC's extra decks (5,335 s). The own checks are the floorplan and utilization check on the placed and final databases, the clock insertion delay and skew on the tree and on the final database with extracted parasitics, the scan shift through all ten chains, the scan chain ends against their pins, the trunk report, the diode rule at the SRAMs' edges (`flow/check_diodes.py`: a diode, or for a tied SRAM input its own tie, within 35 um of every SRAM input and of every gate that an SRAM output drives), the strict antenna deck (the kit's deck with only diodes counted, about 25 minutes), the four-state reset simulation on the RTL and on the final netlist, the landing check of the same-cycle bench trials (`make landing`), the unit tests (the reset release orders and the clock gating among them), the check that the committed power sources match the grid, the footprint against release 1.2's record (`flow/footprint.py`), the spare cells and their reach (`flow/check_spares.py`, with a free load on every clock leaf on the final database) and the shared tie nets (`flow/check_ties.py`). Each has a target that runs it on a planted bad input and passes only if it fails there. After sign-off, `make signoff` sums sign-off's power table by class and by unit (`make power-classes`), and `make buffer-census` counts the buffers of each stage by origin.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs the design off. The misses it reports stand in `signoff/pending` with their figures, next to the misses of the own checks.
 
