@@ -43,8 +43,46 @@ before = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts(
 # against the SDC's 1.0 ns, which sign-off's electrical check failed.
 tcl("remove_fillers")
 tcl("global_route -start_incremental")
+
+
+def upsize_slew_drivers():
+    """Drivers of the pins still over their slew limit on the extracted parasitics, one size up.
+
+    repair_design in this session reads the new nets by wire load and can leave a pin over
+    its limit: on run 22 an sg13g2_buf_2 drove 483 um of Metal5 to an SRAM address pin at
+    0.608 ns against 0.595 ns, which sign-off's electrical check failed.
+    """
+    listing = f"{reports}/hold_eco_slew_{corner}.rpt"
+    tcl(f"report_check_types -max_slew -violators > {listing}")
+    pins = []
+    with open(listing) as report:
+        for line in report:
+            words = line.split()
+            if words and words[-1] == "(VIOLATED)":
+                pins.append(words[0])
+    upsized = {}
+    for pin in pins:
+        driver = tcl(f"get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins {{{pin}}}]] -filter \"direction == output\"]")
+        inst = block.findInst(driver.rsplit("/", 1)[0]) if driver else None
+        if inst is None:
+            raise SystemExit(f"hold_eco: no cell drives {pin}")
+        name = inst.getMaster().getName()
+        stem_name, size = name.rsplit("_", 1)
+        bigger = [f"{stem_name}_{step}" for step in (2, 4, 8, 16) if size.isdigit() and step > int(size)
+                  and block.getDataBase().findMaster(f"{stem_name}_{step}") is not None]
+        if not bigger:
+            raise SystemExit(f"hold_eco: {pin} over its slew limit and {inst.getName()} ({name}) has no larger size")
+        if inst.getName() not in upsized:
+            tcl(f"replace_cell {{{inst.getName()}}} {bigger[0]}")
+            upsized[inst.getName()] = f"{name} to {bigger[0]}"
+    for inst_name, change in upsized.items():
+        print(f"hold_eco: {inst_name} {change}, its net over the slew limit")
+    print(f"hold_eco: {len(pins)} pins over their slew limit, {len(upsized)} drivers upsized")
+
+
 if corner == "slow":
     tcl("repair_design -slew_margin 5 -cap_margin 5")
+    upsize_slew_drivers()
     tcl(f"repair_timing -setup -setup_margin {setup_margin} -skip_buffer_removal -skip_gate_cloning -max_buffer_percent 1")
 tcl(f"repair_timing -hold -hold_margin {margin} -max_buffer_percent 2")
 

@@ -104,12 +104,22 @@ def hold_eco(logs, corner):
     return lines
 
 
+def place_diodes(logs):
+    path = logs / "place_diodes.log"
+    text = read(path)
+    diodes = last_match(r"^place_diodes: (\d+) diodes placed, \d+ cells pushed", text, path)
+    pushed = last_match(r"^place_diodes: \d+ diodes placed, (\d+) cells pushed", text, path)
+    worst = last_match(r"^place_diodes: \d+ diodes placed, worst pin (\S+) um", text, path)
+    return [f"diode stage diodes placed {diodes}", f"diode stage cells pushed {pushed}",
+            f"diode stage worst pin to diode um {worst}"]
+
+
 def antenna_eco(logs):
     path = logs / "antenna_eco.log"
     text = read(path)
-    inputs = last_match(r"^antenna_eco: (\d+) SRAM inputs, \d+ nets over", text, path)
-    diodes = last_match(r"^antenna_eco: \d+ SRAM inputs, (\d+) nets over", text, path)
-    lines = [f"antenna ECO SRAM inputs estimated {inputs}", f"antenna ECO diodes {diodes}"]
+    covered = last_match(r"^antenna_eco: (\d+) covered pins, \d+ without a diode", text, path)
+    diodes = last_match(r"^antenna_eco: \d+ covered pins, (\d+) without a diode", text, path)
+    lines = [f"antenna ECO covered pins {covered}", f"antenna ECO diodes {diodes}"]
     if diodes == "0":
         return lines
     rerouted = last_match(r"^antenna_eco: (\d+) nets routed again", text, path)
@@ -154,13 +164,14 @@ def main():
     try:
         sections += global_route(logs)
         sections += timing(reports, "groute")
+        sections += place_diodes(logs)
         sections += trunk_route(logs)
         sections += detailed_route(logs)
         sections += timing(reports, "droute")
         sections += hold_eco(logs, "slow") + hold_eco(logs, "fast")
         sections += antenna_eco(logs)
         sections += timing(reports, "final")
-        sections += runtimes(reports, ["groute", "groute_repair", "droute_trunks", "droute", "hold_eco_slow",
+        sections += runtimes(reports, ["groute", "groute_repair", "place_diodes", "droute_trunks", "droute", "hold_eco_slow",
                                        "hold_eco_fast", "antenna_eco"])
     except Missing as fault:
         print(f"route_summary: FAIL {fault}")
