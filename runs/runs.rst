@@ -210,6 +210,15 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0
      - 0 (router); sign-off routing, LVS and DRC clean; strict antenna deck 0 markers
      - cells 814,898 um2, 48,038 placed; power 5.789 mW; insertion 2.248 ns, skew 0.496 ns; flow 52 min, second pass 87 min
+   * - 22
+     - b8d321f
+     - antenna diodes beside every SRAM input and every gate that an SRAM drives (730 placed), working checkout; own checks passed, strict antenna deck no marker; sign-off: electrical failed on one slew miss, DRC not ended when recorded, no verdict line
+     - +0.096 (flow's extraction)
+     - 0
+     - +0.053 (flow's extraction)
+     - 0
+     - 0 (router); sign-off antenna, routing and LVS passed; strict antenna deck 0 markers
+     - slew u_sb1 A_ADDR[8] 0.6081 ns against 0.5952 ns; detailed routing 1,314 s and 2,628 s
 
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
@@ -239,4 +248,5 @@ Records:
 - :doc:`19_eco` (run 19, release 2.1's spare-cell ECO in the working checkout)
 - :doc:`20_release` (run 20, release 2.1 from a clean checkout)
 - :doc:`21_release` (run 21, release 2.2 from a clean checkout)
+- :doc:`22_edge_diodes` (run 22, antenna diodes at the SRAMs' edges in the working checkout)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)

@@ -6,6 +6,8 @@ Larvikite-ACQ is the pulsed acquisition engine of an automotive GNSS receiver. I
 
 The main branch holds release 2.2. It moves the search's block index to the free-running clock, so that STATUS.BLOCK reads 0 from the cycle in which SEARCHING sets until block 1 begins, whatever block the search before it ended in, and it builds the whole layout again from `rtl/`, since release 2.0's spare cells cannot carry new flops on another clock in metal. `rtl/`, `tb/` and `design.json` describe release 2.2, and `make signoff` builds its layout from them and signs it off. Release 2.2 is commit b30fb6c, built from a clean checkout and signed off on run 21 ([runs/21_release.rst](runs/21_release.rst)), with `runs/signoff.csv` as that run recorded it. Release 2.1 (commit bce835e, run 20) was the interrupt path test as a metal-only ECO on release 2.0's spare cells. Its scripts, patches and tables stay in `eco/`, outside the build and CI, and run at bce835e. Releases 2.1, 2.0, 1.2 and 1.1 are rebuilt from their release commits (see Release below).
 
+Since release 2.2 the flow puts an antenna diode beside every SRAM input and every gate that an SRAM output drives (`flow/place_diodes.py`, `flow/README.rst`, Antenna diodes at SRAM edges), because the strict antenna deck found an SRAM data input at a ratio of 220 on Metal3 against 200 in a rebuild of release 2.2's layout. Run 22 built that layout in the working checkout ([runs/22_edge_diodes.rst](runs/22_edge_diodes.rst)). Its sign-off did not pass: one SRAM address pin is over its slew limit (0.6081 ns against 0.5952 ns), which stands in `signoff/pending`. The hold ECO now upsizes such a driver, tried on a copy of run 22's build but not signed off, so no release follows release 2.2 yet, and release 2.2's layout still carries the old antenna ECO.
+
 ## RTL freeze
 
 The RTL was frozen at commit 075d2bc, after the detector's exclusion rules were corrected (doc/design_review.rst, R2-1 and R2-2). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. Release 1.2's function, the capture-complete interrupt in `acq_regs`, was first an ECO patch and is now part of `rtl/`. Release 2.1's interrupt path test came into `rtl/acq_regs.sv` as a change request for the Grade 1 safety case, and release 2.2's block index into `rtl/acq_search.sv` for a STATUS.BLOCK read that showed the block of an earlier search, each with the reason in its commit message.
@@ -31,7 +33,7 @@ The table follows release 2.2 as run 21 built it from a clean checkout ([runs/21
 | trunk segments off Metal4/Metal5 or below double width | zero | 0 of 487 trunk nets | 0 of 523 | met (own check) |
 | DRC | clean | clean on every deck, the extra decks included (862 rules) | same | met |
 | LVS | clean | matched, with the SRAMs as the kit's black boxes | same | met |
-| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck finds no marker | same | met |
+| antennas | zero | 0 nets in sign-off and in the router; the strict antenna deck found no marker on run 21's build, but a rebuild from commit 920db1b found u_sb1 A_DIN[20] at 220 on Metal3 against 200 (run 22 changes the flow, see above) | same | met on run 21's build |
 | router violations, overflow | zero | 0, 0; sign-off's routing check passed | 0 | met |
 | scan | ten chains, shift through each | the shift passed through all ten on the final netlist, and each chain starts and ends at the flop nearest its pin | release 2.0's chains | met (own checks) |
 | spare cells | a cluster within 150 um of every register, and a free load on every register's clock leaf | 76 clusters, 1,216 spares, none used; worst register 142.4 um from a cluster; 1,070 leaf nets of at most 7 loads | 13 spares used, 899 left | met (own check) |
