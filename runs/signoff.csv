@@ -1,18 +1,18 @@
 name,figure,value
 acq_engine,bench_block_cycles,20524
-acq_engine,cell_area_um2,814898
+acq_engine,cell_area_um2,818706
 acq_engine,core_area_um2,5.11783e+06
 acq_engine,die_area_um2,5.21931e+06
 acq_engine,excepted_endpoints,520
 acq_engine,exceptions,24
-acq_engine,hold_slack_ns,0.053083
+acq_engine,hold_slack_ns,0.053075
 acq_engine,max_delays_ns,121.09
 acq_engine,period_ns,10
-acq_engine,power_mw,5.78906
-acq_engine,setup_slack_ns,0.11221
+acq_engine,power_mw,5.79344
+acq_engine,setup_slack_ns,0.096296
 acq_engine,synth_cells,37060
 acq_engine,timed_endpoints,28080
-acq_engine,wire_length_um,2.27157e+06
+acq_engine,wire_length_um,2.27419e+06
 acq_engine_eco,bench_block_cycles,20524
 acq_engine_eco,cell_area_um2,844750
 acq_engine_eco,core_area_um2,5.11783e+06
