@@ -289,10 +289,12 @@ Clock gating
 
 Six runs power up in the six release orders of the three resets, with the resets asserted from time zero, and stay idle and then serve bus traffic. One run loads the code memory and runs two searches, and requires the accumulate gate to open on each of the 1,023 bins and every checked gate to open at least once. Three runs pull ``rst_core_n`` low in mid-search while the accumulate or hold gate is open, for 47.3 ns, 1 us and 3.1 ns, and require every gate to be closed four cycles after the release. The script also builds a copy of the RTL in which the bin reader's ``accumulate`` register has no reset, which is the change of the surviving mutant 3 (see Mutants), and requires the power-up run and the three mid-search reset runs to fail by a check. With the RTL of commit 7103836 (unchanged since 075d2bc) all ten runs passed and the four planted-fault runs failed as required, in 59 s on 4 cores. The pin gates of buffers 1 to 4 are only seen closed, since a one-segment capture never reaches those buffers, and ABORT, a reset during the capture and ``scan_en`` are not exercised here.
 
-Results of run 22 (antenna diodes at the SRAMs' edges)
-------------------------------------------------------
+Results of release 2.3 (runs 22 and 23)
+---------------------------------------
 
-Run 22 built the layout with an antenna diode beside every SRAM input and every gate that an SRAM output drives, in the working checkout at the flow of commit b8d321f (:doc:`../runs/22_edge_diodes`). The own checks passed and rejected their planted inputs, among them ``check-diodes`` (2,624 covered pins, worst 34.88 um from its diode or tie) and the strict antenna deck with no marker. The sign-off passed every check that had ended but electrical, which failed on one SRAM address pin at 0.6081 ns of slew against 0.5952 ns (``signoff/pending``); DRC had not ended when the record was written, so the run has no verdict line. The hold ECO's slew step of commit 1fb5b4e cleared that pin in a trial on a copy of the build, which was not signed off.
+Run 22 built the layout with an antenna diode beside every SRAM input and every gate that an SRAM output drives, in the working checkout at the flow of commit b8d321f (:doc:`../runs/22_edge_diodes`). Its sign-off failed electrical on one SRAM address pin at 0.6081 ns of slew against 0.5952 ns, and its DRC had not ended when it was recorded.
+
+Run 23 built release 2.3 from a clean checkout of commit 90569c2, with the hold ECO's slew step of commit 1fb5b4e, and signed it off at commit 584115c (:doc:`../runs/23_release`): SIGNOFF PASS, 29 passed, with the lock compared. The bench passed 17 of 17 items, gatesim 24 of 24, coverage 98.67% of lines and 97.99% of branches, and mutants 29 of 30 and 20 of 20, the ``accumulate`` mutant (number 4) the one survivor (see Mutants). Electrical found no pin over its slew limit, DRC ran 862 rules with no marker, and LVS passed 11 of 11 items. Every own check passed and rejected its planted input, among them ``check-diodes`` (2,624 covered pins, worst 34.88 um from its diode or tie) and the strict antenna deck with no marker.
 
 Results of release 2.1 (runs 19 and 20)
 ---------------------------------------

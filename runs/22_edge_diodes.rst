@@ -40,4 +40,4 @@ The slew miss
 
 ``u_sample_buffer.u_sb1.u_macro/A_ADDR[8]`` (net ``net16845``) reads 0.6081 ns at the slow corner against the SRAM pin's 0.5952 ns, in func and shift. Its driver, ``place16845`` (``sg13g2_buf_2``), sits beside the SRAM pin and drives the pin, its diode and an ``sg13g2_buf_4`` 487 um off by 483 um of Metal5. The flow's extraction read the same miss after detailed routing (0.61 ns against 0.60 ns). The hold ECO's ``repair_design`` at the slow corner reported one slew miss and one buffer inserted in 2 nets, and this net came out of the ECO with its loads and wire unchanged. That session warns that it has no estimated parasitics and uses wire load models (EST-0027), although it reads the extracted SPEF; why ``repair_design`` left the net was not traced further.
 
-Commit 1fb5b4e makes the hold ECO's slow session upsize, one size, the driver of each pin still over its slew limit on the extracted parasitics (``upsize_slew_drivers`` in ``flow/hold_eco.py``). A trial on a copy of run 22's build, from the hold ECO on with 4 threads a stage, sized ``place16845`` to ``sg13g2_buf_4`` and routed 19 nets again in the slow session; the fast session, the antenna ECO (no diode to add, 2,624 covered pins) and the views followed. The flow's extraction of that final database reads no slew miss at either corner, setup +0.096 ns at the slow corner and hold +0.053 ns at the fast corner. That trial layout was not signed off, and run 22's layout stays the one measured here; the miss is in ``signoff/pending``.
+Commit 1fb5b4e makes the hold ECO's slow session upsize, one size, the driver of each pin still over its slew limit on the extracted parasitics (``upsize_slew_drivers`` in ``flow/hold_eco.py``). A trial on a copy of run 22's build, from the hold ECO on with 4 threads a stage, sized ``place16845`` to ``sg13g2_buf_4`` and routed 19 nets again in the slow session; the fast session, the antenna ECO (no diode to add, 2,624 covered pins) and the views followed. The flow's extraction of that final database reads no slew miss at either corner, setup +0.096 ns at the slow corner and hold +0.053 ns at the fast corner. That trial layout was not signed off, and run 22's layout stays the one measured here. The miss stood in ``signoff/pending`` until run 23 built the same flow from a clean checkout and signed it off (:doc:`23_release`).

@@ -220,11 +220,21 @@ One row per run that decided something. Slack is the worst of all clocks at the 
      - 0 (router); sign-off antenna, routing and LVS passed; strict antenna deck 0 markers
      - slew u_sb1 A_ADDR[8] 0.6081 ns against 0.5952 ns; detailed routing 1,314 s and 2,628 s
 
+   * - 23
+     - 90569c2 (flow), 584115c (sign-off), e5d5fe2 (release)
+     - release 2.3 from a clean checkout: the diodes of run 22 and the hold ECO's slew upsizing (one buf_2 to buf_4); whole sign-off SIGNOFF PASS, 29 passed, lock compared; own checks passed; hand-off read back
+     - +0.096
+     - 0
+     - +0.053
+     - 0
+     - 0 (router); DRC 862 rules, no marker; LVS matched; strict antenna deck 0 markers
+     - cells 818,706 um2, 48,737 placed cells; 5.793 mW; insertion 2.246 ns, skew 0.496 ns
+
 The stage scripts of runs 2 and 3 ran before their commit, on the RTL of commit dd4e702; the records say how they differ from the committed scripts.
 
 The RTL is frozen at commit 075d2bc, the RTL of runs 4 to 12. A later RTL change needs a reason from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. Under ``acq_engine`` it holds run 21's figures, written by the whole sign-off of ``make signoff SIGNOFF_ARGS=--record`` on release 2.2's build (:doc:`21_release`), and under ``acq_engine_eco`` release 1.2's figures of run 13 (SIGNOFF PASS, :doc:`13_eco`), which no configuration of the main tree reads now.
+``runs/signoff.csv`` holds the main figures of the latest recorded run as ``signoff run --record`` wrote them. Sign-off compares later runs with it. Under ``acq_engine`` it holds run 23's figures, written by the whole sign-off ``signoff run signoff/acq_engine.toml -j 12 --record`` on release 2.3's build (:doc:`23_release`), and under ``acq_engine_eco`` release 1.2's figures of run 13 (SIGNOFF PASS, :doc:`13_eco`), which no configuration of the main tree reads now.
 
 Records:
 
@@ -249,4 +259,5 @@ Records:
 - :doc:`20_release` (run 20, release 2.1 from a clean checkout)
 - :doc:`21_release` (run 21, release 2.2 from a clean checkout)
 - :doc:`22_edge_diodes` (run 22, antenna diodes at the SRAMs' edges in the working checkout)
+- :doc:`23_release` (run 23, release 2.3 from a clean checkout)
 - :doc:`handoff_readback` (hand-off read-back on runs 8, 10, 11 and 12)
