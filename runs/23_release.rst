@@ -73,7 +73,7 @@ Hand-off and release
 
 ``make handoff handoff-readback`` ran in the first clone, fast-forwarded to 584115c, whose one change, ``signoff/pending``, no flow stage reads; make found every flow stage up to date. It passed in about 15 minutes, the steps 593 s on two threads, beside the sign-off's DRC. The manifest names ``584115c`` for each of its 17 files. The LEF and the GDS agree on the outline and 180 pins with a largest difference of 0.000 um. The model's port slacks stay within 12.3 ps (setup, ``res_data[23]``) and 4.2 ps (hold, ``ahb_hrdata[26]``) of the flat netlist at the slow corner and within 5.1 ps (setup, ``res_data[37]``) and 3.0 ps (hold, ``res_data[41]``, the model the lower) at the fast corner, and the chip-level route reached 178 of 178 pins with no violation. The footprint is as recorded. Each check rejected its planted fault.
 
-``signoff run signoff/acq_engine.toml -j 12 --release`` (what ``make release`` runs) on the same build, in the second clone fast-forwarded to e5d5fe2: it had not ended when this record was committed.
+``signoff run signoff/acq_engine.toml -j 12 --release`` (what ``make release`` runs) on the same build, in the second clone fast-forwarded to e5d5fe2: SIGNOFF PASS with 30 passed, the lock compared, the record check against the figures just written passed (16 of 16 items), and ``signoff/pending`` empty, in about 27 minutes (DRC 1,572 s, LVS ended at 1,640 s).
 
 A stray rerun
 -------------

@@ -61,7 +61,7 @@ Other targets: `make place` (the flow to placement, each stage rerun only when i
 
 ## Release
 
-Release 2.3 is commit e5d5fe2, signed off on run 23 ([runs/23_release.rst](runs/23_release.rst)). From a clean clone of commit 90569c2 with `build/` linked to an empty folder, `make signoff SIGNOFF_ARGS=--record` built the layout. Its sign-off found no pin over its slew limit and so failed on the slew row of `signoff/pending`, which commit 584115c removed. The whole sign-off then ran again from a second clone at 584115c on the same build folder, and ended SIGNOFF PASS with 29 passed and the lock compared; every own check passed. `runs/signoff.csv` as it wrote it is commit e5d5fe2. `make handoff handoff-readback` built and read back the hand-off set (LEF against GDS exact, the model within 12.3 ps of the flat netlist, 178 of 178 pins routed at chip level, the footprint as recorded). Its manifest names 584115c, which differs from e5d5fe2 only in `runs/signoff.csv`. `make release` (`signoff run signoff/acq_engine.toml --release`) on that build: it had not ended when this record was committed. Figures: setup +0.096 ns, hold +0.053 ns at the fast corner, 5.793 mW, 818,706 um2 of cells, insertion 2.246 ns and skew 0.496 ns. Release 2.3 is rebuilt the same way: a clean clone, `git checkout e5d5fe2`, then `make signoff`, `make handoff handoff-readback` and `make release`.
+Release 2.3 is commit e5d5fe2, signed off on run 23 ([runs/23_release.rst](runs/23_release.rst)). From a clean clone of commit 90569c2 with `build/` linked to an empty folder, `make signoff SIGNOFF_ARGS=--record` built the layout. Its sign-off found no pin over its slew limit and so failed on the slew row of `signoff/pending`, which commit 584115c removed. The whole sign-off then ran again from a second clone at 584115c on the same build folder, and ended SIGNOFF PASS with 29 passed and the lock compared; every own check passed. `runs/signoff.csv` as it wrote it is commit e5d5fe2. `make handoff handoff-readback` built and read back the hand-off set (LEF against GDS exact, the model within 12.3 ps of the flat netlist, 178 of 178 pins routed at chip level, the footprint as recorded). Its manifest names 584115c, which differs from e5d5fe2 only in `runs/signoff.csv`. `make release` (`signoff run signoff/acq_engine.toml --release`) on that build ended SIGNOFF PASS with 30 passed, the lock compared, the record check passed and `signoff/pending` empty. Figures: setup +0.096 ns, hold +0.053 ns at the fast corner, 5.793 mW, 818,706 um2 of cells, insertion 2.246 ns and skew 0.496 ns. Release 2.3 is rebuilt the same way: a clean clone, `git checkout e5d5fe2`, then `make signoff`, `make handoff handoff-readback` and `make release`.
 
 Release 2.2 is commit b30fb6c, signed off on run 21 ([runs/21_release.rst](runs/21_release.rst)). From a clean checkout of commit 93661be with `build/` linked to an empty folder, `make -f flow/flow.mk views` built the layout, and the checkout was fast-forwarded to 85d198a (bench, documents and Makefile only) before `make signoff SIGNOFF_ARGS=--record`. That sign-off ended SIGNOFF PASS with 29 passed, but the spare check on the final database failed on one register clock leaf with 8 loads. The clock tree stage was fixed in b30fb6c, the checkout was fast-forwarded to it, and `make signoff SIGNOFF_ARGS=--record` rebuilt the layout from the clock tree on and ran the whole sign-off again. It ended SIGNOFF PASS with 29 passed and the lock compared, and every own check passed. `make handoff handoff-readback` then built and read back the hand-off set (LEF against GDS exact, the model within 12.3 ps of the flat netlist, 178 of 178 pins routed at chip level, the footprint as recorded). Its manifest names `b30fb6c-dirty`, because the recording sign-off had rewritten `runs/signoff.csv`, which is committed as written. `signoff run signoff/acq_engine.toml --release` (what `make release` runs) on that build ended SIGNOFF PASS with 30 passed, the lock compared, the record check passed and `signoff/pending` empty. Figures: setup +0.112 ns, hold +0.053 ns at the fast corner, 5.789 mW, 814,898 um2 of cells, insertion 2.248 ns and skew 0.496 ns. Release 2.2 is rebuilt the same way: a clean clone, `git checkout b30fb6c`, then `make signoff`, `make handoff handoff-readback` and `make release`.
 
