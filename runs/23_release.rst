@@ -11,10 +11,10 @@ How it was built
 - The diode stage placed 730 diodes in two rounds and pushed 109 cells along their rows, with the worst covered pin 34.88 um from its diode or tie, the same figures as run 22's.
 - The hold ECO's slow session found one pin over its slew limit, ``u_sample_buffer.u_sb1.u_macro/A_ADDR[8]``, and sized its driver ``place16845`` from ``sg13g2_buf_2`` to ``sg13g2_buf_4``. It added or resized 2 cells and routed 19 nets again; the fast session added or resized 5 and routed 48 again.
 - The antenna ECO found each of the 2,624 covered pins with its diode and added none. The final DEF holds 806 ``sg13g2_antennanp``.
-- The flow's extraction of the final database reads setup +0.096 ns at the slow corner, hold +0.053 ns at the fast corner, and no slew or capacitance miss at either corner. Its one fanout count is the detector's clock net with 10 loads, 5 of them diodes, as on run 21.
+- The flow's extraction of the final database reads setup +0.096 ns at the slow corner, hold +0.053 ns at the fast corner, and no slew or capacitance miss at either corner. Its one fanout miss is the detector's clock net ``clknet_5_22_0_u_search.u_detector.data_clk`` with 10 loads against 8, 5 of them diodes, which sign-off counts as capacitance and not as fanout.
 - The final DEF is byte-identical to that of the trial on a copy of run 22's build (``runs/22_edge_diodes.rst``, The slew miss).
 
-The sign-off that ``make signoff`` started in that checkout was stopped. The checkout's folder has no ``../shared/lock`` beside it, so its lock check was N/A, and electrical failed on the stale ``signoff/pending`` row of the slew miss, since no pin was over its slew limit. Its other checks, up to and with LVS, had passed. The row was removed in commit 584115c, and the whole sign-off ran again from a second clone at 584115c, with ``build/`` linked to the same build folder. The own checks of the first ``make signoff`` ran to their end beside it.
+The sign-off that ``make signoff`` started in that checkout was stopped. From that checkout's folder the sign-off command found no lock to compare, so its lock check was N/A, and electrical failed on the stale ``signoff/pending`` row of the slew miss, since no pin was over its slew limit. Every other check that had ended by then passed; DRC, LVS, ``rtl``, ``ir`` and the goals had not ended. The row was removed in commit 584115c, and the whole sign-off ran again from a second clone at 584115c, with ``build/`` linked to the same build folder. The own checks of the first ``make signoff`` ran to their end beside it.
 
 Sign-off
 --------
